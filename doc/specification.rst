@@ -1,0 +1,328 @@
+Nolina-VRS specification
+========================
+
+Nolina-VRS is the vector reservation station of one core's vector unit. It holds up to 16 instructions, captures
+their vector source operands element by element from the writeback buses while the producers stream them (chaining),
+and issues element groups to the functional units in age order. VLEN is 2048 bits, split over four lanes of 128 bits.
+The block is built in ASAP7 at 900 MHz (1.111 ns) at the SS corner (0.63 V, 100 C), as one hardened lane partition
+(``nolina_lane``) placed four times and a top level (``nolina_vrs``) with logic of its own.
+
+The ports, registers and every rule that is visible outside the block are given in the Nolina-VRS interface
+specification. This document describes how the block works and derives its main sizes and margins.
+
+Element layout
+--------------
+
+An element group is 512 bits, 128 bits in each lane. The elements per lane and group (EPG) are 16, 8, 4 and 2 for
+SEW 8, 16, 32 and 64 (``sew`` codes 0 to 3). Group g of a register group starting at register ``base`` is register
+``base + g[2]``, bytes ``64*g[1:0] + 16*L`` to ``64*g[1:0] + 16*L + 15`` in lane L. It holds the elements
+``4*g*EPG`` to ``4*(g+1)*EPG - 1``, and lane L holds elements ``(4*g + L)*EPG`` to ``(4*g + L + 1)*EPG - 1`` of it.
+An operand of LMUL 1 is 4 groups and an operand of LMUL 2 is 8 groups.
+
+A lane's share of an operand is its 16-byte chunks in group order. Positions within a lane (``pos``, in elements of
+the beat's SEW) and lane byte offsets count through that share, so lane byte offset ``16*g + b`` is byte b of group g.
+A register-file request (register, ``group[1:0]``) therefore means the same at LMUL 1 and 2.
+
+Mask bit i belongs to element i. A group at SEW s uses ``512 >> s`` mask bits (64, 32, 16 or 8), starting at bit
+``g * (512 >> s)``. They lie in mask word ``g >> s`` (64 bits each), at bit offset ``(g * (512 >> s)) mod 64``. Every
+mask bit in use at any SEW and LMUL lies in bits 0 to 511 of v0, which is group 0 of v0.
+
+Instruction flow
+----------------
+
+Decode offers one instruction a cycle on ``dsp_``. It is taken into a two-place dispatch queue, and the older place
+(the head) is moved into a free entry when the hold-back checks below pass. ``dsp_ready`` comes from registered
+state only (at least one place free after the current cycle), because the 500 ps input and output budgets leave no
+time for a check on the offered instruction. With a place moving to an entry every cycle, the queue accepts one
+instruction every cycle.
+
+Every entry has two vector source slots, A (``vs1``) and B (``vs2``), and a mask slot (v0). A used source is either
+ready at dispatch, and read from the register file at issue, or pending on a tag, and captured from the writeback
+buses. The tag is the 5-bit number of the producer's destination register (the base register of its group). The mask
+slot's tag is always 0 and it captures from the mask bus ``msk_``.
+
+The head waits in the queue while any of these holds:
+
+- no entry is free,
+- its A source is pending on tag t and a valid entry's A slot still waits on tag t (likewise for B),
+- its mask is pending and a valid entry's mask slot still waits,
+- its destination register (and the next one at LMUL 2) is in the busy set of the valid entries,
+- memory BIST is requested or running.
+
+A slot waits from allocation until every lane has seen the final beat of its tag. The one-waiter rule per slot
+position and tag guarantees that one bus never writes two words of one buffer in one cycle.
+
+The head is allocated to the lowest-numbered free entry. The entry's payload is written, its issue pointer is cleared,
+it becomes the youngest in the age matrix, and the allocation is sent to the four lanes. An entry is armed one cycle
+later, when the lanes have registered the allocation, so that coverage left from its previous instruction is never
+used.
+
+An entry is eligible when it is armed, every lane's coverage exceeds its issue pointer and its mask covers the group
+at the pointer. The oldest eligible entry is granted each cycle and issues the group at its pointer. The pointer then
+advances, so an entry with ready operands issues one group a cycle (4 cycles at LMUL 1, 8 at LMUL 2). The entry is
+freed when its last group is granted.
+
+Slot states
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Coverage reported to the top
+   * - READY
+     - not used, or read from the register file at issue
+     - full
+   * - CAPTURE
+     - beats of its tag are written into its buffer
+     - bytes captured, in whole groups; full after the final beat
+   * - LATE
+     - beats were missed before the slot was armed
+     - none until the final beat, then full
+
+A lane slot in CAPTURE keeps a byte counter, the lane byte offset that it expects next, starting at 0. A beat of its
+tag starts at byte ``pos << sew`` and covers ``(cnt + 1) << sew`` bytes. If the start equals the counter, the beat is
+written and the counter advances. If it does not, beats were missed and the slot enters LATE. The final beat
+(``last``) makes the slot's coverage full. Coverage in groups is the counter divided by 16.
+
+A source that is pending at dispatch names a producer whose final beat reaches the pins no earlier than the cycle of
+dispatch (the decode contract in the interface specification). The station watches for that final beat from the cycle
+of dispatch on, in three pieces that meet without a gap:
+
+1. While the instruction waits in the queue, the top keeps a sticky flag for each pending source and lane, set by the
+   lanes' final-beat reports (``cov_fina_*``, ``cov_finl_*``) and, for the mask, by the mask bus. The reports of the
+   cycle of dispatch and of every later cycle are counted.
+2. At allocation the top sends each lane a mode for each slot: READY, CAPTURE, or FINAL_SEEN when the flag or the
+   report of that cycle shows that the lane has already seen the final beat.
+3. The lane registers the allocation one cycle later. A CAPTURE slot enters LATE with full coverage if the beat in
+   the lane's bus input register at that moment is its final beat, and FINAL_SEEN enters LATE with full coverage.
+
+From then on the slot sees every beat. A slot armed after some but not all beats passed finds that the next beat does
+not start at its counter and enters LATE. A source that is LATE in any lane is read from the register file in every
+lane, once every lane has seen its final beat. The top records it per entry and slot, from the allocation and from the
+lanes' ``cov_late`` reports.
+
+The mask slot follows the same states in the top, with a counter of 64-bit words and ``msk_pos`` as the word number.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a beat is at a lane's bus pins. Edge k ends cycle k-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or cycle
+     - Lane
+     - Top
+   * - E1
+     - bus input registers
+     - mask bus input register
+   * - cycle 1
+     - 64 tag compares, pack by SEW, next coverage, done and late per entry to the ``cov_`` pins
+     - eligibility and age-ordered select on ``cov_`` of all four lanes and the mask's next coverage
+   * - E2
+     - write-request registers beside the macros, slot counters and states
+     - grant register (entry, group), issue pointer, entry freed on its last group
+   * - cycle 2
+     - write requests drive the macros' write pins; ``isc_`` drives the read address
+     - grant drives ``isc_`` and the mask macro's read address; register-file request formed
+   * - E3
+     - macro write and read; the same word when the grant is for the group just completed; bypass registers
+     - register-file request registers (``rfr_``)
+   * - cycle 3
+     - read data merged with the bypass under its byte mask; tail elements zeroed by SEW and vl
+     - issue control and mask bits formed
+   * - E4
+     - operand output registers
+     - issue control output registers
+   * - cycle 4
+     - operands at the ``opdL_`` pins
+     - issue control at the ``iss_`` pins
+
+The chained path from a beat at the bus pins to its group at the operand pins is therefore 4 cycles. The bound of 9
+cycles is measured from the last beat, in any slot and lane, that made the group eligible, for groups granted in their
+first eligible cycle. A LATE source is a register-file read and lies outside it.
+
+A macro returns the old word when one word is read and written at the same edge, so each slot keeps a bypass register
+with the write data and byte mask of its buffer's write at that edge. The case in which the last beat of a group is
+written at the edge at which that group is read is the minimum-latency chained case.
+
+The select loop is one cycle: issue pointer, compare with coverage, age-ordered select, grant and pointer update.
+
+Wakeup to select is the critical path and crosses the partition boundary. Its budget is 450 ps in the lane (bus input
+register to ``cov_`` pin) and 520 ps in the top (``cov_`` pin to grant register setup). Of the 1,081 ps left after the
+setup uncertainty, 111 ps remain. About 75 ps of that goes to the 5% OCV derate on the data path and on the unshared
+clock branches, so the clock arrivals at a lane's bus input registers and at the top's grant register may differ by at
+most 30 ps. Flat timing across the hierarchy checks it. If the far lane misses, the floorplan and the coverage
+encoding are changed first, and only then a pipeline stage is added (which would move the bypass case by one cycle).
+
+Operand buffers and mask store
+------------------------------
+
+Each lane has four buffers, one for each pair of slot (A, B) and bus (arithmetic, load). A buffer is a pair of
+``fakeregfile_128x64`` macros side by side (bits 63:0 and 127:64), 128 words of 128 bits, with a bit write mask. The
+word address is ``{entry[3:0], group[2:0]}``, so 16 entries fill the depth exactly, and entry counts of 12 to 16 are
+accepted (parameter ``ENTRIES``). A slot's data lives in the buffer of the bus that delivered its first beat. Two
+buffers per slot exist because two entries can capture into the same slot position in one cycle from different buses.
+
+The mask store is two ``fakeregfile_64x64`` macros in the top's spine, entries 0 to 7 in one and 8 to 15 in the other,
+8 words of 64 bits an entry at address ``{entry[2:0], word[2:0]}``.
+
+Register-file hazards
+---------------------
+
+Issue is out of order among eligible entries, so a register that a waiting instruction will still read from the
+register file must not be overwritten. The top keeps the busy set of registers, a 32-bit vector. A source register
+(and the next one at LMUL 2, and v0 for a used mask) is busy:
+
+- while its instruction is in the dispatch queue, whatever the source's state,
+- while its entry is valid, unless the source was pending, every lane has seen its final beat and it is not LATE.
+
+The busy set of the valid entries holds back the station's own dispatch of a writer of a busy register, and the whole
+set is driven on ``dsp_rfbusy`` for decode's other writers. An instruction's own sources are not counted against its
+own destination. A LATE source is known only some cycles after its final beat, which is why a pending source is busy
+from dispatch and not only once it turns LATE.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns (func), 10 ns (shift)
+     - everything but the register port's front end
+   * - ``reg_clk``
+     - 10 ns
+     - register port front end, asynchronous to ``clk``
+
+Uncertainty is 30 ps for setup and 8 ps for hold on both clocks and in both modes. The modes are ``func`` and
+``shift`` (scan shift, ``scan_en`` high, both clocks at 100 MHz). Scan is full: every flop becomes an SDFH after
+synthesis, chains are stitched by placement, and each lane keeps its own eight chains with its own ports. The top has
+eight chains on ``clk`` and one on ``reg_clk``. ASAP7 scan flops have no asynchronous reset, so every register resets
+synchronously. ``rst_n`` and ``reg_rst_n`` enter through two-flop synchronizers in the top, and the synchronized core
+reset is registered once more on its way to each lane, so the lanes leave reset one cycle after the top.
+
+After the core reset ends, the top waits 4 cycles before it raises ``dsp_ready`` or serves the register port and
+BIST. By then every lane is out of reset and a full final-beat window has passed. Clock gates are ICG cells behind the
+``nolina_clock_gate`` wrapper, with the test enable on ``scan_en``. ``test_mode`` holds the macros' read and write
+enables low, so that scan capture leaves their contents alone.
+
+Memory BIST
+-----------
+
+The BIST controller in the top tests all 34 macros in parallel through the register port. It waits for the station to
+drain, then runs March C- over 128 words (64 words for the mask macros): up w(d); up r(d) w(~d); up r(~d) w(d); down
+r(d) w(~d); down r(~d) w(d); down r(d). Each step reads and writes one word in the same cycle, since the two-port
+macros return the old word. The background d is all zeros or a checkerboard. The lanes compare the read data one cycle
+after the read and keep a sticky fail bit for each macro. The fault-injection register inverts bit 0 of every BIST
+write to one word of one macro, so that the comparators and the fail reporting can be tested.
+
+Floorplan
+---------
+
+The lane is 100 x 86 um. Its eight macros form one row across the middle, in four pairs. The left macro of a pair is
+mirrored (MY), so the pin edges of both face a shared channel of about 6 um that holds the write-request registers and
+hold buffers. The bus input registers, pack shifters, bypass and output registers sit south of the row, next to the
+bus and operand pins. Slot state, compares, counters and the coverage logic sit north of it, next to the top-facing
+pins.
+
+The block is an L around the vector register file, which fills the notch. The long leg holds lane 0, lane 1, a 20 um
+spine, lane 2 and lane 3 from west to east, all R0, with 5 um plain channels between lanes 0 and 1 and between lanes 2
+and 3. A 12 um strip runs along the lanes' north edges and carries the allocation, issue command, coverage and BIST
+wires. The spine holds the mask capture and the two mask macros, the select, issue pointers, grant registers and the
+issue output stage, with the ``iss_`` and ``msk_`` pins at its south end. Its place in the middle keeps every lane
+within about 170 um of the select. The short leg rises from the strip's west end over lane 0 and holds dispatch, the
+entry payload, BIST control, the register port and the reset synchronizers, with its pins on its north edge. ``rfr_``
+pins sit on the strip's north edge beside the spine, facing the notch. Lanes route to M6 and the top to M7. M8 and M9
+carry power.
+
+Power grid and IR drop
+----------------------
+
+Lanes have M1 and M2 rails and M5 and M6 straps, with the supply pins on M6, and a macro grid of M5 straps over the
+macros' M4 pins. The straps are denser over the macro row and the register channels, where the current is highest, and
+sparser elsewhere, so that the buses keep their tracks. The top adds M7 straps down onto the lanes' M6 pins, its own
+grid, and an M8 and M9 mesh. VDD and VSS bumps each lie on a 50 um grid, offset by 25 um from each other, over the L and
+never over the notch. Sign-off feeds the supply nets at the bumps.
+
+The operand macros count as 1.2 mW each and the mask macros as 0.8 mW each at virus load, in place of their Liberty
+power. The kit's macro Liberty states 1.345 pJ on every edge of both clock pins (4.8 mW a macro at 900 MHz), so power
+and IR read run-time copies of the macro Liberty without internal power, made by a flow script. IR results resting on
+these figures are estimates.
+
+Clock tree
+----------
+
+``clk`` enters on the strip's north edge above the spine. A trunk runs both ways along the strip to each lane's clock
+pin, in the middle of its north edge, with equal length to the two near and the two far lanes. The top's own registers
+get a tree balanced to the lanes' pin arrival plus their internal insertion delay. In the lane, the macros' clock pins
+are hung on the register tree after the tree is built. ``reg_clk`` has its own small tree in the short leg.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - lane macro area
+     - 8 x 8.36 x 33.6 um
+     - 2,247 um2
+   * - lane cell area (planned)
+     - 19,000 instances, 2,400 of them scan flops
+     - 2,370 um2
+   * - lane core
+     - (2,370 + 2,247) / 0.54
+     - 8,550 um2, 100 x 86 um
+   * - lane south pins
+     - 2 x 148 bus + 256 operand
+     - 552 on 100 um
+   * - lane north pins
+     - allocation 20, issue command 17, coverage 140, BIST 30, clock, reset and scan 20
+     - 227 on 100 um
+   * - long leg
+     - 4 x 100 + 20 + 2 x 5 um by 86 um
+     - 430 x 86 um
+   * - bounding box
+     - 430 x (86 + 12 + 60) um
+     - 430 x 158 um, 67,940 um2
+   * - notch
+     - (430 - 53) x 60 um
+     - 22,620 um2, a third of the box
+   * - wakeup margin
+     - 1,111 - 30 - 450 - 520 ps
+     - 111 ps
+   * - IR limit at 1.0 times virus power
+     - 3% / 1.25
+     - 2.4% (16.8 mV of 0.70 V)
+   * - IR share
+     - lane and top
+     - 0.7% and 1.7%
+   * - LMUL-2 issue
+     - 8 groups, one a cycle
+     - 8 cycles
+   * - lane capture
+     - two buses of 128 bits
+     - 256 bits a cycle
+
+All sizes are first estimates and are replaced by measured figures at RTL freeze.
+
+Verification
+------------
+
+A reference model (``model/``) written from this specification and the interface specification gives the expected
+behaviour. The self-checking top-level testbench (``tb/``) drives decode, the buses, the register file and the
+register port, checks every issued group against the model, and asserts the bus and decode rules of the interface
+specification. The lane has no bench of its own and is tested in place through the top. The workload run
+(``+test=workload``, under 50,000 cycles) prints ``FIGURE lmul2_issue_cycles``, ``FIGURE lane_capture_bits`` and
+``FIGURE chain_latency_cycles``. Its virus phase, in which both buses capture in every lane, every operand macro is
+read and written and a group issues every cycle on random data, is bracketed by ``FIGURE virus_start_ns`` and
+``FIGURE virus_end_ns``, and power is taken over that window only.
