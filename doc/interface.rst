@@ -163,8 +163,10 @@ Decode guarantees the following. The testbench asserts each rule.
        writes on ``wbaL_`` or ``wblL_``. A pending mask names a producer of v0 that writes on ``msk_`` and covers
        every mask word that the consumer reads.
    * - D3
-     - A source whose producer's final beat reached the pins (in every lane) at least one cycle before dispatch is
-       dispatched as ready. A pending source's final beat therefore reaches the pins in the cycle of dispatch or later.
+     - A source is dispatched as pending only if its producer's final beat reaches the pins, in every lane, in the
+       cycle of dispatch or later. Once the final beat has reached the pins in any lane, the source is dispatched as
+       ready, and only after the final beat has reached the pins in every lane at least one cycle before dispatch.
+       Decode holds the consumer back in between.
    * - D4
      - No writer of a register flagged in ``dsp_rfbusy`` in cycle k is started in cycle k. A writer is also not
        started in a cycle in which an older instruction that reads its destination is offered on ``dsp_``.

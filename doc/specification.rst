@@ -46,8 +46,9 @@ The head waits in the queue while any of these holds:
 - no entry is free,
 - its A source is pending on tag t and a valid entry's A slot still waits on tag t (likewise for B),
 - its mask is pending and a valid entry's mask slot still waits,
-- its destination register (and the next one at LMUL 2) is in the busy set of the valid entries,
-- memory BIST is requested or running.
+- its destination register (and the next one at LMUL 2) is in the busy set of the valid entries.
+
+A BIST request lowers ``dsp_ready`` but lets the queue drain into entries, so that the station empties before the run.
 
 A slot waits from allocation until every lane has seen the final beat of its tag. The one-waiter rule per slot
 position and tag guarantees that one bus never writes two words of one buffer in one cycle.

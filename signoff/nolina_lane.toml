@@ -1,0 +1,65 @@
+include = "signoff/nolina_lane.limits.toml"
+design = "designs/nolina_lane.json"
+patience = 3
+
+[files]
+synth = "build/nolina_lane/synth.v"
+odb = "build/nolina_lane/final.odb"
+gds = "build/nolina_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nolina_lane.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nolina_lane.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# lane budgets, derived from the top's and from the wakeup split in the specification
+[[timing.port]]
+name = ["wba_*", "wbl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = ["opd_*"]
+modes = ["func"]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = ["cov_*"]
+modes = ["func"]
+output_ns = [0.0, 0.631]
+
+[[timing.port]]
+name = ["alc_*", "isc_*", "bist_*", "rst_n", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["bist_fail*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+

@@ -1,0 +1,58 @@
+include = "signoff/nolina_vrs.limits.toml"
+design = "designs/nolina_vrs.json"
+patience = 4
+
+[files]
+synth = "build/nolina_vrs/synth.v"
+odb = "build/nolina_vrs/final.odb"
+gds = "build/nolina_vrs/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nolina_vrs.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nolina_vrs.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "nolina_lane"
+lef = "build/nolina_lane/nolina_lane.lef"
+gds = "build/nolina_lane/final.gds"
+lib = { slow = "build/nolina_lane/nolina_lane_SS.lib", typical = "build/nolina_lane/nolina_lane_TT.lib", fast = "build/nolina_lane/nolina_lane_FF.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request", "u_regport.answer"]
+reason = "request and acknowledge of the four-phase register port, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.held_*", "u_regport.answer_error", "u_regport.answer_data"]
+reason = "held stable while the synchronized request or acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "asynchronous reset inputs, each through a two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
