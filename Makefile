@@ -1,0 +1,152 @@
+LEVEL ?= nolina_lane
+DESIGN_JSON ?= designs/$(LEVEL).json
+OUT := build/$(LEVEL)
+THREADS := 4
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+STAGE := scripts/run_stage.sh
+OPENROAD := openroad -threads $(THREADS) -exit -no_init
+COMMON := flow/load.tcl flow/$(LEVEL).tcl constraints/$(LEVEL).sdc
+
+TOP = $(shell python3 scripts/design_json.py top $(DESIGN_JSON))
+FILES = $(shell python3 scripts/design_json.py files $(DESIGN_JSON))
+PERIOD_PS := 1111
+MACRO_LIBS := $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+BLACKBOXES_nolina_vrs := nolina_lane
+BLACKBOXES = $(BLACKBOXES_$(LEVEL))
+
+# the top places the lane by its abstract and slow-corner model
+LANE_DIR ?= build/nolina_lane
+LANE_VIEWS_nolina_vrs := $(LANE_DIR)/nolina_lane.lef $(LANE_DIR)/nolina_lane_SS.lib
+LANE_VIEWS = $(LANE_VIEWS_$(LEVEL))
+
+export LEVEL OUT THREADS PERIOD_PS LANE_DIR
+export TOP FILES BLACKBOXES MACRO_LIBS
+
+.PHONY: synth floorplan pdn scan global_place stitch place report check abstract macro_power test-flow clean
+
+synth:
+	@$(STAGE) $@ $(OUT)/synth.v $(DESIGN_JSON) $(FILES) flow/synth.tcl -- \
+	  yosys -c flow/synth.tcl
+
+floorplan: synth
+	@$(STAGE) $@ $(OUT)/floorplan.odb $(OUT)/synth.v $(COMMON) $(LANE_VIEWS) \
+	  flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/$(LEVEL).pins.tcl -- \
+	  $(OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	@$(STAGE) $@ $(OUT)/pdn.odb $(OUT)/floorplan.odb $(COMMON) flow/pdn.tcl flow/$(LEVEL).pdn.tcl -- \
+	  $(OPENROAD) flow/pdn.tcl
+
+scan: pdn
+	@$(STAGE) $@ $(OUT)/scan.odb $(OUT)/pdn.odb $(COMMON) flow/scan.tcl -- \
+	  $(OPENROAD) flow/scan.tcl
+
+global_place: scan
+	@$(STAGE) $@ $(OUT)/global_place.odb $(OUT)/scan.odb $(COMMON) flow/global_place.tcl flow/$(LEVEL).pins.tcl -- \
+	  $(OPENROAD) flow/global_place.tcl
+
+stitch: global_place
+	@$(STAGE) $@ $(OUT)/stitch.odb $(OUT)/global_place.odb $(COMMON) flow/stitch.tcl -- \
+	  $(OPENROAD) flow/stitch.tcl
+
+place: stitch
+	@$(STAGE) $@ $(OUT)/place.odb $(OUT)/stitch.odb $(COMMON) flow/detail_place.tcl -- \
+	  $(OPENROAD) flow/detail_place.tcl
+
+report: place
+	@$(STAGE) $@ $(OUT)/place_report.txt $(OUT)/place.odb $(COMMON) flow/report.tcl -- \
+	  $(OPENROAD) flow/report.tcl
+	@cat $(OUT)/place_report.txt
+
+check: place
+	@$(STAGE) $@ $(OUT)/check_floorplan.txt $(OUT)/place.odb $(COMMON) scripts/check_floorplan.tcl -- \
+	  env CHECK_DB=$(OUT)/place.odb CHECK_CHAINS=$(OUT)/scan_chains.txt CHECK_REPORT=$(OUT)/check_floorplan.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# one session a corner, so that each view keeps its own clock-to-output
+abstract: place
+	@$(STAGE) $@ $(OUT)/$(LEVEL).lef $(OUT)/place.odb $(COMMON) flow/abstract_lef.tcl -- \
+	  $(OPENROAD) flow/abstract_lef.tcl
+	@for corner in SS TT FF; do \
+	  CORNER=$$corner $(STAGE) $@_$$corner $(OUT)/$(LEVEL)_$$corner.lib $(OUT)/place.odb $(COMMON) flow/timing_model.tcl -- \
+	    env CORNER=$$corner $(OPENROAD) flow/timing_model.tcl || exit 1; \
+	done
+
+# macro Liberty without internal power, for power and IR
+macro_power:
+	@mkdir -p $(OUT)/macro_power
+	@for lib in $(MACRO_LIBS); do \
+	  $(STAGE) $@_$$(basename $$lib .lib) $(OUT)/macro_power/$$(basename $$lib) $$lib scripts/strip_internal_power.py -- \
+	    python3 scripts/strip_internal_power.py $$lib $(OUT)/macro_power/$$(basename $$lib) || exit 1; \
+	done
+
+# the check must fail on each bad case
+test-flow:
+	@python3 scripts/test_flow_cases.py
+
+clean:
+	rm -rf $(OUT)
+
+.PHONY: cts global_route route gds views layout signoff images
+
+ROUTE_COMMON := flow/load_corners.tcl flow/$(LEVEL).tcl constraints/$(LEVEL).sdc $(LANE_VIEWS)
+
+cts: place
+	@$(STAGE) $@ $(OUT)/cts.odb $(OUT)/place.odb $(ROUTE_COMMON) flow/cts.tcl flow/$(LEVEL).cts.tcl -- \
+	  $(OPENROAD) flow/cts.tcl
+
+global_route: cts
+	@$(STAGE) $@ $(OUT)/global_route.odb $(OUT)/cts.odb $(ROUTE_COMMON) flow/global_route.tcl -- \
+	  $(OPENROAD) flow/global_route.tcl
+
+route: global_route
+	@$(STAGE) $@ $(OUT)/final.odb $(OUT)/global_route.odb $(ROUTE_COMMON) flow/route.tcl -- \
+	  $(OPENROAD) flow/route.tcl
+
+# the kit's cells and, at the top, the lane's GDS fill the streamed DEF; the register file macros have no layout
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+BLOCK_GDS_nolina_vrs := $(LANE_DIR)/final.gds
+BLOCK_GDS = $(BLOCK_GDS_$(LEVEL))
+MACRO_LEFS := $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+STREAM_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(MACRO_LEFS) $(filter %.lef,$(LANE_VIEWS))
+
+gds: route
+	@$(STAGE) $@ $(OUT)/final.gds $(OUT)/final.def $(OUT)/final.odb $(BLOCK_GDS) flow/stream.py -- \
+	  klayout -zz -rd def_file=$(OUT)/final.def -rd out_file=$(OUT)/final.gds -rd top=$(TOP) \
+	    -rd lefs="$(STREAM_LEFS)" -rd gds_files="$(CELL_GDS) $(BLOCK_GDS)" -rd allow_empty="fakeregfile_.*" \
+	    -r flow/stream.py
+
+# hand-off views of the routed block, one session a corner
+views: route
+	@for corner in SS TT FF; do \
+	  $(STAGE) $@_$$corner $(OUT)/$(LEVEL)_$$corner.lib $(OUT)/final.odb $(COMMON) flow/views.tcl -- \
+	    env CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+
+layout: gds views
+
+# every level rebuilt, lane first; each run keeps its own folder and log, and a failing lane still lets the top run
+SIGNOFF_DIR := build/signoff
+signoff:
+	@$(MAKE) --no-print-directory LEVEL=nolina_lane layout
+	@$(MAKE) --no-print-directory LEVEL=nolina_vrs gds
+	@mkdir -p $(SIGNOFF_DIR)
+	@for level in nolina_lane nolina_vrs; do \
+	  echo "signoff $$level: log in $(SIGNOFF_DIR)/$$level.log"; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$level \
+	    < /dev/null > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
+	done
+
+images:
+	@mkdir -p doc/images
+	@for level in nolina_lane nolina_vrs; do \
+	  klayout -zz -rd gds=build/$$level/final.gds -rd out=doc/images/$$level.png -r scripts/layout_image.py \
+	    > build/$$level/logs/image.log 2>&1 || { tail build/$$level/logs/image.log; exit 1; }; \
+	  tail -1 build/$$level/logs/image.log; \
+	done
+include flow/ci.mk

@@ -1,0 +1,39 @@
+# continuous integration: function at both levels, the lane's flow through global placement with its checks,
+# the early sign-off run of each level, and the floorplan and scan targets
+
+CI_DIR := build/ci
+
+.PHONY: check_place test-place ci ci-function ci-flow ci-early
+
+check_place: global_place
+	@$(STAGE) $@ $(OUT)/check_place.txt $(OUT)/global_place.odb $(COMMON) flow/check_place.tcl -- \
+	  $(OPENROAD) flow/check_place.tcl
+
+# the placement check must fail on each bad case
+test-place: global_place
+	@python3 scripts/test_place_cases.py
+
+ci-function:
+	@mkdir -p $(CI_DIR)
+	@for level in nolina_vrs nolina_lane; do \
+	  echo "signoff $$level: function"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/$$level \
+	    < /dev/null > $(CI_DIR)/$$level.log 2>&1 || { grep -v '^ *$$' $(CI_DIR)/$$level.log | tail -30; exit 1; }; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A)|SIGNOFF' $(CI_DIR)/$$level.log; \
+	done
+
+ci-flow:
+	@$(MAKE) --no-print-directory LEVEL=nolina_lane check_place test-place place check test-flow
+
+ci-early:
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory LEVEL=nolina_vrs synth
+	@signoff run signoff/nolina_lane.toml --early build/nolina_lane/global_place.odb -j 8 --out $(CI_DIR)/nolina_lane.early \
+	  < /dev/null > $(CI_DIR)/nolina_lane.early.log 2>&1 || { tail -30 $(CI_DIR)/nolina_lane.early.log; exit 1; }
+	@tail -1 $(CI_DIR)/nolina_lane.early.log
+	@signoff run signoff/nolina_vrs.toml --early build/nolina_vrs/synth.v -j 8 --out $(CI_DIR)/nolina_vrs.early \
+	  < /dev/null > $(CI_DIR)/nolina_vrs.early.log 2>&1 || { tail -30 $(CI_DIR)/nolina_vrs.early.log; exit 1; }
+	@tail -1 $(CI_DIR)/nolina_vrs.early.log
+
+ci: ci-function ci-flow ci-early
+	@echo "ci: every step passed"

@@ -1,0 +1,68 @@
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+set block [ord::get_db_block]
+set pin_layer_object [[ord::get_db_tech] findLayer $pin_layer]
+
+# ports that go straight to a lane pin on the die's edge take that pin's shape
+set aligned {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "nolina_lane"} {
+      continue
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape yMin] + $origin_y != 0} {
+          continue
+        }
+        foreach old [$bterm getBPins] {
+          odb::dbBPin_destroy $old
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$shape getTechLayer] [expr {[$shape xMin] + $origin_x}] [expr {[$shape yMin] + $origin_y}] \
+          [expr {[$shape xMax] + $origin_x}] [expr {[$shape yMax] + $origin_y}]
+        $bpin setPlacementStatus FIRM
+        lappend aligned [$bterm getName]
+        break
+      }
+    }
+  }
+}
+puts "[llength $aligned] ports aligned with lane pins"
+
+# strip pins evenly along their span, the rest to their edges
+foreach rule $pin_rules {
+  lassign $rule patterns side from to
+  set names {}
+  foreach name [port_names $patterns] {
+    if {$name ni $aligned} {
+      lappend names $name
+    }
+  }
+  if {![llength $names]} {
+    continue
+  }
+  if {$side eq "strip"} {
+    set step [expr {[llength $names] > 1 ? ($to - $from) / ([llength $names] - 1) : 0.0}]
+    set x $from
+    foreach name $names {
+      place_pin -pin_name $name -layer $pin_layer -location [list $x [expr {$strip_edge - 0.1}]] -pin_size {0.024 0.2}
+      set x [expr {$x + $step}]
+    }
+  } else {
+    set_io_pin_constraint -pin_names $names -region $side:$from-$to
+  }
+}
+place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks

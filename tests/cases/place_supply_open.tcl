@@ -1,0 +1,8 @@
+# expect: supply pin unconnected
+# one flop loses its VDD connection
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm VDD] disconnect
+    break
+  }
+}

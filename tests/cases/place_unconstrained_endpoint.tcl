@@ -1,0 +1,3 @@
+# expect: unconstrained endpoint
+# one operand output loses its budget
+set case_sdc {unset_output_delay -clock clk [get_ports {opd_a[5]}]}
