@@ -81,7 +81,8 @@
       "+test=regport +seed=8",
       "+test=bist +seed=9",
       "+test=workload +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=split +seed=12"
     ]
   },
   "macros": [

@@ -214,7 +214,7 @@ cycle per group, in group order per instruction. ``iss_first`` marks group 0 and
 
 ``opdL_a`` carries lane L's 128 bits of group ``iss_group`` of source A, with every element at or beyond ``vl``
 zeroed at the instruction's SEW. It is zero when ``iss_rf[0]`` is high or source A is not used. ``opdL_b`` likewise.
-``iss_mask`` carries the group's ``512 >> sew`` mask bits from bit 0, upper bits zero. It is zero when the
+``iss_mask`` carries the group's ``64 >> sew`` mask bits from bit 0, upper bits zero. It is zero when the
 instruction is not masked or ``iss_rf[2]`` is high, in which case the consumer takes those bits from v0 as read by the
 mask request.
 
@@ -295,8 +295,8 @@ Resets
    * - Event
      - Outcome
    * - ``rst_n`` low
-     - Every entry, the dispatch queue, the busy set and BIST are cleared, and every core output goes to zero. The
-       lanes reset one cycle after the top. ``dsp_ready`` rises no earlier than 4 cycles after the top leaves reset.
+     - Every entry, the dispatch queue, the busy set, BIST and the registers of the map are cleared, and every core
+       output goes to zero. The lanes reset one cycle after the top. ``dsp_ready`` rises no earlier than 4 cycles after the top leaves reset.
        The register port's ``reg_clk`` side is unaffected. An acknowledge already given stays high until ``reg_req``
        falls. A request that is high when the core side becomes active, 4 cycles after reset, is acknowledged with
        ``reg_err`` high and has no effect. No request is accepted before ``reg_req`` has been seen low after the reset.

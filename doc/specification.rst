@@ -23,8 +23,8 @@ A lane's share of an operand is its 16-byte chunks in group order. Positions wit
 the beat's SEW) and lane byte offsets count through that share, so lane byte offset ``16*g + b`` is byte b of group g.
 A register-file request (register, ``group[1:0]``) therefore means the same at LMUL 1 and 2.
 
-Mask bit i belongs to element i. A group at SEW s uses ``512 >> s`` mask bits (64, 32, 16 or 8), starting at bit
-``g * (512 >> s)``. They lie in mask word ``g >> s`` (64 bits each), at bit offset ``(g * (512 >> s)) mod 64``. Every
+Mask bit i belongs to element i. A group at SEW s uses ``64 >> s`` mask bits (64, 32, 16 or 8), starting at bit
+``g * (64 >> s)``. They lie in mask word ``g >> s`` (64 bits each), at bit offset ``(g * (64 >> s)) mod 64``. Every
 mask bit in use at any SEW and LMUL lies in bits 0 to 511 of v0, which is group 0 of v0.
 
 Instruction flow

@@ -2,7 +2,6 @@ package nolina_model_pkg;
 
   localparam int LANES = 4;
   localparam int ENTRIES = 16;
-  localparam int QUEUE_PLACES = 2;
 
   localparam int BUS_ARITH = 0;
   localparam int BUS_LOAD = 1;
@@ -137,7 +136,7 @@ package nolina_model_pkg;
     return (beat_start(sew, pos) % 16) + beat_length(sew, cnt) <= 16;
   endfunction
 
-  // register map
+  // register values
 
   function automatic bit register_mapped(logic [7:0] addr);
     case ({addr[7:2], 2'b00})
@@ -187,7 +186,6 @@ package nolina_model_pkg;
     int done_cycle[LANES][8];
     int final_cycle[LANES];
     int start_cycle;
-    int first_beat_cycle;
     int rate;
     int full_pct;
     int hold[LANES];
@@ -203,7 +201,6 @@ package nolina_model_pkg;
       this.lmul2 = bus == BUS_MASK ? 1'b0 : lmul2;
       this.sew = sew;
       this.start_cycle = start_cycle;
-      this.first_beat_cycle = NEVER;
       this.total = bus == BUS_MASK ? 8 : share_bytes(lmul2);
       this.rate = 100;
       this.full_pct = 100;
@@ -227,6 +224,16 @@ package nolina_model_pkg;
         if (final_cycle[l] == NEVER || final_cycle[l] > c)
           return 1'b0;
       return 1'b1;
+    endfunction
+
+    // some lanes have seen the final beat by cycle c and others not
+    function bit split_by(int c);
+      bit some;
+      some = 1'b0;
+      for (int l = 0; l < LANES; l++)
+        if (final_cycle[l] != NEVER && final_cycle[l] <= c)
+          some = 1'b1;
+      return some && !complete_by(c);
     endfunction
 
     function int last_final();
@@ -319,6 +326,7 @@ package nolina_model_pkg;
     logic [2:0] missed;
     logic [2:0] expect_rf_mask;
     logic [2:0] expect_rf;
+    bit split;
 
     function new();
       issued = 0;
@@ -350,10 +358,22 @@ package nolina_model_pkg;
     endfunction
 
     function string name();
-      return $sformatf("uop %0h (vd %0d vs1 %0d%s%s vs2 %0d%s%s %smask%s sew %0d lmul %0d vl %0d)",
-                       uop, vd, vs1, a_en ? "" : " off", a_pend ? " pend" : "",
-                       vs2, b_en ? "" : " off", b_pend ? " pend" : "",
-                       vm ? "no " : "", m_pend ? " pend" : "", sew, lmul2 ? 2 : 1, vl);
+      string a;
+      string b;
+      string m;
+      a = $sformatf("vs1 %0d", vs1);
+      if (!a_en)
+        a = {a, " off"};
+      else if (a_pend)
+        a = {a, " pending"};
+      b = $sformatf("vs2 %0d", vs2);
+      if (!b_en)
+        b = {b, " off"};
+      else if (b_pend)
+        b = {b, " pending"};
+      m = vm ? "unmasked" : (m_pend ? "mask pending" : "masked");
+      return $sformatf("uop %0h (vd %0d, %s, %s, %s, sew %0d, lmul %0d, vl %0d)", uop, vd, a, b, m, sew,
+                       lmul2 ? 2 : 1, vl);
     endfunction
   endclass
 
@@ -448,7 +468,7 @@ package nolina_model_pkg;
     endfunction
 
     // the oldest eligible entry is granted in every select cycle
-    function void check_select(int cyc, issue_obs_t iss);
+    function string check_select(int cyc, issue_obs_t iss);
       int s;
       int granted_seq;
       int armed_below;
@@ -465,15 +485,16 @@ package nolina_model_pkg;
         if (x.issued == 0 && x.seq >= armed_below)
           continue;
         if (known_eligible(x, s)) begin
+          string note;
+          note = x.split ? " (dispatched after the final beat in some lanes and before it in others)" : "";
           if (iss.valid)
-            fail($sformatf("select cycle %0d granted uop %0h although older %s was eligible for group %0d",
-                           s, iss.uop, x.name(), x.issued));
-          else
-            fail($sformatf("select cycle %0d granted nothing although %s was eligible for group %0d",
-                           s, x.name(), x.issued));
-          break;
+            return $sformatf("select cycle %0d granted uop %0h although older %s was eligible for group %0d%s",
+                             s, iss.uop, x.name(), x.issued, note);
+          return $sformatf("select cycle %0d granted nothing although %s was eligible for group %0d%s",
+                           s, x.name(), x.issued, note);
         end
       end
+      return "";
     endfunction
 
     function void check_idle(int cyc, issue_obs_t iss);
@@ -695,12 +716,15 @@ package nolina_model_pkg;
     endfunction
 
     function void observe(int cyc, issue_obs_t iss, rfr_obs_t rfr, logic [2:0][511:0] rf_now);
+      string order;
       cycle = cyc;
-      check_select(cyc, iss);
+      order = check_select(cyc, iss);
       if (iss.valid)
         check_issue(cyc, iss);
       else
         check_idle(cyc, iss);
+      if (order != "")
+        fail(order);
       if (rfr.valid[0] == 1'b0 && rfr.reg0 != 0 || rfr.valid[1] == 1'b0 && rfr.reg1 != 0 ||
           rfr.valid[2] == 1'b0 && rfr.reg2 != 0 || rfr.valid == 0 && rfr.group != 0)
         fail($sformatf("register-file request fields not zero without their valid bit: %p", rfr));

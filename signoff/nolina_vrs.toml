@@ -56,3 +56,43 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+[[fault]]
+patch = "tests/cases/faults/bus_b1_group_crossing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bus_b2_element_gap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/decode_d1_overlap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/decode_d2_no_producer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/decode_d3_stale_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/decode_d4_busy_writer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/decode_d5_odd_group.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/regport_p1_unstable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/regport_p2_withdrawn.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/regport_p3_early_request.patch"
+fails = "bench"

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across the partition boundary and the corners, the clock and power plans,
+and the design's own hazards. A second review of the plan added the cases N1 to N6. Each row gives the failing case,
+its severity, the fix now in the specification (or the reason for none), and the test or run that covers it. Test
+names are runs of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The element layout read as a contiguous quarter per lane. For ``vadd.vv v8, v16, v18, v0.t`` at LMUL 2, a
+       register-file request (v16, group 0) meant other bytes than the buffered operand, and a group's mask bits fell
+       into four mask words behind one read port.
+     - high
+     - Group g is register base + g[2], bytes 64·g[1:0] + 16L in lane L; lane positions count through the lane's
+       chunks; mask bit i belongs to element i, so a group's mask bits lie in one word.
+     - TESTS_R1
+   * - R2
+     - A reallocated entry issued on stale coverage. Entry 5 finished an LMUL-2 capture (coverage 8), was freed and
+       reallocated one edge later, and the lanes still reported 8 until they registered the allocation, so groups 0
+       to 2 of the new instruction issued old data.
+     - high
+     - An armed bit per entry, cleared at allocation and set when the lanes have registered it, is part of
+       eligibility.
+     - TESTS_R2
+   * - R3
+     - Write after read through the register file. ``vadd v6, v2, v8`` waits on a load to v8 with v2 ready. A younger
+       ``vadd v2, ...`` issues first (oldest eligible wins) and overwrites v2 before the older entry reads it.
+     - high
+     - The busy set of registers still to be read holds back the station's own dispatch of a writer and is driven on
+       ``dsp_rfbusy`` for decode's other writers.
+     - TESTS_R3
+   * - R4
+     - Macro power counted about five times. The kit's macro Liberty gives 1.345 pJ on each edge of both clock pins
+       (4.8 mW a macro at 900 MHz), and sign-off adds the specification's macro power on top.
+     - high
+     - Power and IR read run-time copies of the macro Liberty without internal power, made by a flow script; the
+       specification's 1.2 and 0.8 mW stand in its place.
+     - sign-off power run (not yet run)
+   * - R5
+     - A slot waits on a bus it does not watch: ``vmand.mm v0, v1, v2`` with sources from ``vmslt`` (results on
+       ``msk_``) never covers, and ``vlm.v v0`` arrives on ``wbl`` while the mask slot watches ``msk_``.
+     - medium
+     - Decode rule D2: A and B sources are pending only on producers that write on ``wba`` or ``wbl``, masks only on
+       ``msk_`` producers that cover every word the consumer reads; otherwise they are dispatched ready.
+     - TESTS_R5
+   * - R6
+     - Chained latency above 9 cycles in ordinary traffic: a consumer dispatched while its producer streams goes LATE
+       and issues 11 cycles after each beat.
+     - medium
+     - The bound is measured from the last beat that made a group eligible, for groups granted in their first eligible
+       cycle. LATE sources are register-file reads outside it.
+     - ``FIGURE chain_latency_cycles`` of the workload run
+   * - R7
+     - A beat crossing a group boundary (SEW 32, pos 2, four elements) needs two writes to one macro in one cycle, so
+       bytes are lost while coverage counts them.
+     - medium
+     - Bus rule B1: every beat lies inside one element group.
+     - bench assertion B1, with a fault patch that makes it fire
+   * - R8
+     - The lanes leave reset a cycle after the top. A final beat in that cycle is missed, a consumer dispatched then is
+       never covered, and the entry deadlocks.
+     - medium
+     - ``dsp_ready``, the register port and BIST stay idle for 4 cycles after the top leaves reset.
+     - TESTS_R8
+   * - R9
+     - ``dsp_ready`` computed from the offered tags has 81 ps (1,081 ps less 500 in and 500 out), against about 360 ps
+       of compare logic.
+     - medium
+     - The dispatch queue takes the instruction, and ``dsp_ready`` comes from registered state only.
+     - sign-off timing on ``dsp_ready``; TESTS_R9
+   * - R10
+     - The workload run was also the power virus, but its throughput phase has no captures, so power over the whole
+       run lies below virus power.
+     - medium
+     - The virus phase is bracketed by ``FIGURE virus_start_ns`` and ``virus_end_ns``, and power is taken over that
+       window only.
+     - sign-off power check with the window (not yet run)
+   * - R11
+     - The wakeup-to-select margin was stated as 60 ps. It is 111 ps, of which about 75 ps goes to OCV, leaving 30 ps
+       for the clock difference between lane and top that no limit held.
+     - low
+     - The specification states 111 ps and a 30 ps bound on the clock difference between a lane's bus registers and
+       the top's grant register.
+     - flat timing script across the hierarchy at SS and FF (not yet written)
+   * - R12
+     - The locked cell count (38,000 lane, 28,000 top) lets synthesis reach three times the estimates, since sign-off
+       allows 1.5 times the count.
+     - medium
+     - None: the locked figure is a ceiling at twice each level's estimate, because synthesis settings alone move the
+       count by half. The planned sizes stay 19,000 and 14,000, and measured counts are reported against them.
+     - cell counts in the README's targets table
+   * - N1
+     - A pending instruction held back at dispatch misses its producer's final beat and hangs: with arming a fixed
+       time after dispatch, an instruction held in the queue behind a waiter on the same tag is armed after the lanes'
+       short final-beat history has forgotten the tag.
+     - high
+     - The top keeps a sticky final-beat flag per queued source and lane from the cycle of dispatch, sends FINAL_SEEN
+       at allocation, and a slot waits only until every lane has seen its final beat (not until both slots cover).
+     - TESTS_N1
+   * - N2
+     - ``dsp_rfbusy`` omitted queued instructions and sources about to turn LATE, so a younger load could overwrite a
+       register that they still read from the register file.
+     - high
+     - Every source is busy from dispatch until it is captured in every lane or its entry is freed.
+     - TESTS_N2
+   * - N3
+     - The shared register-file group number fetched the wrong mask bits for every group after 0.
+     - medium
+     - The mask request always reads group 0 of v0, and the consumer takes ``64 >> sew`` bits from bit
+       ``iss_group · (64 >> sew)``.
+     - TESTS_N3
+   * - N4
+     - A one-entry holding register halves the dispatch rate, because ``dsp_ready`` is low in the cycle after every
+       acceptance.
+     - medium
+     - A two-place dispatch queue, with ``dsp_ready`` high while at least one place is free after the next edge.
+     - TESTS_N4
+   * - N5
+     - Writers of overlapping register groups have different tags (v4 at LMUL 2, v5 at LMUL 1) and can complete in the
+       wrong order.
+     - medium
+     - Decode rule D1: one producer in flight per architectural register, not per tag.
+     - bench assertion D1, with a fault patch that makes it fire
+   * - N6
+     - A core reset alone makes the register port repeat an access that was already acknowledged, because the idle
+       core side sees the held request as a new one.
+     - medium
+     - After a core reset the core side accepts nothing until it has seen the request low, answers a request already
+       high with ``reg_err``, and the ``reg_clk`` side holds an acknowledge until the request falls.
+     - TESTS_N6
