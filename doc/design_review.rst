@@ -23,7 +23,7 @@ names are runs of the top-level testbench (``+test=NAME``).
      - high
      - Group g is register base + g[2], bytes 64·g[1:0] + 16L in lane L; lane positions count through the lane's
        chunks; mask bit i belongs to element i, so a group's mask bits lie in one word.
-     - TESTS_R1
+     - ``chain`` and ``random``: LMUL 1 and 2, RF-ready, chained and masked operands, checked against the model element by element
    * - R2
      - A reallocated entry issued on stale coverage. Entry 5 finished an LMUL-2 capture (coverage 8), was freed and
        reallocated one edge later, and the lanes still reported 8 until they registered the allocation, so groups 0
@@ -31,14 +31,14 @@ names are runs of the top-level testbench (``+test=NAME``).
      - high
      - An armed bit per entry, cleared at allocation and set when the lanes have registered it, is part of
        eligibility.
-     - TESTS_R2
+     - ``hazard``: an entry freed and reallocated to a consumer with a pending source while its old coverage is full
    * - R3
      - Write after read through the register file. ``vadd v6, v2, v8`` waits on a load to v8 with v2 ready. A younger
        ``vadd v2, ...`` issues first (oldest eligible wins) and overwrites v2 before the older entry reads it.
      - high
      - The busy set of registers still to be read holds back the station's own dispatch of a writer and is driven on
        ``dsp_rfbusy`` for decode's other writers.
-     - TESTS_R3
+     - ``hazard``: the case as stated; bench assertion D4 that no register in ``dsp_rfbusy`` is written by a started writer
    * - R4
      - Macro power counted about five times. The kit's macro Liberty gives 1.345 pJ on each edge of both clock pins
        (4.8 mW a macro at 900 MHz), and sign-off adds the specification's macro power on top.
@@ -52,7 +52,7 @@ names are runs of the top-level testbench (``+test=NAME``).
      - medium
      - Decode rule D2: A and B sources are pending only on producers that write on ``wba`` or ``wbl``, masks only on
        ``msk_`` producers that cover every word the consumer reads; otherwise they are dispatched ready.
-     - TESTS_R5
+     - ``pairs``: every allowed pairing; bench assertion D2, with a fault patch that makes it fire
    * - R6
      - Chained latency above 9 cycles in ordinary traffic: a consumer dispatched while its producer streams goes LATE
        and issues 11 cycles after each beat.
@@ -71,13 +71,13 @@ names are runs of the top-level testbench (``+test=NAME``).
        never covered, and the entry deadlocks.
      - medium
      - ``dsp_ready``, the register port and BIST stay idle for 4 cycles after the top leaves reset.
-     - TESTS_R8
+     - ``reset``: each reset alone in mid-traffic, and a transfer in the first cycle after each reset ends
    * - R9
      - ``dsp_ready`` computed from the offered tags has 81 ps (1,081 ps less 500 in and 500 out), against about 360 ps
        of compare logic.
      - medium
      - The dispatch queue takes the instruction, and ``dsp_ready`` comes from registered state only.
-     - sign-off timing on ``dsp_ready``; TESTS_R9
+     - sign-off timing on ``dsp_ready``; ``full``: back-pressure with both queue places full
    * - R10
      - The workload run was also the power virus, but its throughput phase has no captures, so power over the whole
        run lies below virus power.
@@ -106,25 +106,25 @@ names are runs of the top-level testbench (``+test=NAME``).
      - high
      - The top keeps a sticky final-beat flag per queued source and lane from the cycle of dispatch, sends FINAL_SEEN
        at allocation, and a slot waits only until every lane has seen its final beat (not until both slots cover).
-     - TESTS_N1
+     - ``late``: a second waiter held in the queue while the first waits for a slow operand, alone and with the station full
    * - N2
      - ``dsp_rfbusy`` omitted queued instructions and sources about to turn LATE, so a younger load could overwrite a
        register that they still read from the register file.
      - high
      - Every source is busy from dispatch until it is captured in every lane or its entry is freed.
-     - TESTS_N2
+     - every run: the busy set is checked against per-cycle bounds; ``late`` and ``hazard`` build the cases
    * - N3
      - The shared register-file group number fetched the wrong mask bits for every group after 0.
      - medium
      - The mask request always reads group 0 of v0, and the consumer takes ``64 >> sew`` bits from bit
        ``iss_group · (64 >> sew)``.
-     - TESTS_N3
+     - ``chain``: masked instructions with the mask read from the register file at every SEW
    * - N4
      - A one-entry holding register halves the dispatch rate, because ``dsp_ready`` is low in the cycle after every
        acceptance.
      - medium
      - A two-place dispatch queue, with ``dsp_ready`` high while at least one place is free after the next edge.
-     - TESTS_N4
+     - ``full``: instructions offered every cycle while entries free up, accepted one a cycle
    * - N5
      - Writers of overlapping register groups have different tags (v4 at LMUL 2, v5 at LMUL 1) and can complete in the
        wrong order.
@@ -137,4 +137,13 @@ names are runs of the top-level testbench (``+test=NAME``).
      - medium
      - After a core reset the core side accepts nothing until it has seen the request low, answers a request already
        high with ``reg_err``, and the ``reg_clk`` side holds an acknowledge until the request falls.
-     - TESTS_N6
+     - ``regport``: a core reset while an acknowledged request is held, and a request raised during core reset
+   * - N7
+     - Found while building the station. Decode rule D3 allowed a source to be dispatched as pending after its
+       producer's final beat had passed in some lanes, so those lanes armed in CAPTURE and waited for beats that never
+       came. The station cannot tell that final beat from one of an earlier producer of the same register.
+     - high
+     - D3 now allows a pending source only if the final beat reaches every lane in the cycle of dispatch or later, and
+       decode holds the consumer while the lanes are split.
+     - ``split``: dispatch in the cycle of the first lane's final beat, and a consumer held and then dispatched
+       ready; bench assertion D3, with a fault patch that makes it fire

@@ -277,9 +277,15 @@ Sizes and margins
    * - lane macro area
      - 8 x 8.36 x 33.6 um
      - 2,247 um2
-   * - lane cell area (planned)
+   * - lane cells (planned first)
      - 19,000 instances, 2,400 of them scan flops
      - 2,370 um2
+   * - lane cells (first placement, 16 entries)
+     - 14,500 instances, 2,184 of them scan flops
+     - 1,980 um2
+   * - top cells of its own (first placement, 16 entries)
+     - 12,900 instances, 2,142 of them scan flops
+     - 1,880 um2
    * - lane core
      - (2,370 + 2,247) / 0.54
      - 8,550 um2, 100 x 86 um
@@ -314,7 +320,9 @@ Sizes and margins
      - two buses of 128 bits
      - 256 bits a cycle
 
-All sizes are first estimates and are replaced by measured figures at RTL freeze.
+The planned sizes of 19,000 instances in the lane and 14,000 in the top are corrected to about 15,000 and 13,000 by
+the first synthesis and placement. ``ENTRIES`` stays at 16, the largest accepted count and the nearest to the plan,
+because the lane needs no more logic for its function. The outline is reset from measured utilization at RTL freeze.
 
 Verification
 ------------

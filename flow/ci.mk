@@ -37,3 +37,10 @@ ci-early:
 
 ci: ci-function ci-flow ci-early
 	@echo "ci: every step passed"
+
+# supply feed points of the top, from its power grid; the fragment is committed
+bumps:
+	@$(MAKE) --no-print-directory LEVEL=nolina_vrs pdn
+	@env LEVEL=nolina_vrs OUT=build/nolina_vrs BUMP_DB=build/nolina_vrs/pdn.odb BUMP_OUT=signoff/nolina_vrs.bumps.toml \
+	  $(OPENROAD) scripts/bumps.tcl > build/nolina_vrs/logs/bumps.log 2>&1 || { tail build/nolina_vrs/logs/bumps.log; exit 1; }
+	@grep bumps build/nolina_vrs/logs/bumps.log

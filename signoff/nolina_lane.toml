@@ -63,3 +63,8 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

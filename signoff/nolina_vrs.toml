@@ -1,4 +1,4 @@
-include = "signoff/nolina_vrs.limits.toml"
+include = ["signoff/nolina_vrs.limits.toml", "signoff/nolina_vrs.bumps.toml"]
 design = "designs/nolina_vrs.json"
 patience = 4
 
