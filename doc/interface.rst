@@ -366,9 +366,9 @@ other ports connect to the top only.
      - out
      - 128 each
      - operands, registered
-   * - ``alc_valid``, ``alc_entry``, ``alc_lmul2``
+   * - ``alc_valid``, ``alc_entry``
      - in
-     - 1, 4, 1
+     - 1, 4
      - allocation of an entry, applied at the next edge
    * - ``alc_a_mode``, ``alc_a_tag``, ``alc_b_mode``, ``alc_b_tag``
      - in

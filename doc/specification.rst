@@ -293,8 +293,8 @@ Sizes and margins
      - 2 x 148 bus + 256 operand
      - 552 on 100 um
    * - lane north pins
-     - allocation 20, issue command 17, coverage 140, BIST 30, clock, reset and scan 20
-     - 227 on 100 um
+     - allocation 19, issue command 17, coverage 140, BIST 30, clock, reset and scan 20
+     - 226 on 100 um
    * - long leg
      - 4 x 100 + 20 + 2 x 5 um by 86 um
      - 430 x 86 um

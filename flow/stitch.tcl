@@ -132,19 +132,25 @@ foreach {clock first_port chains} $scan_chains {
 }
 close $report
 
-# ties left without loads
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && [$pin isOutputSignal]} {
-      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
+# ties and port buffers left without loads
+# synthesis buffered the tied scan outputs, so the buffer and then its tie lose their only load here
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$pin isOutputSignal]} {
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $net
+          set removed 1
+        }
+        break
       }
-      break
     }
   }
 }

@@ -188,6 +188,7 @@ package nolina_model_pkg;
     int start_cycle;
     int rate;
     int full_pct;
+    int beat_bytes;
     int hold[LANES];
     int group_ready[8];
     bit station;
@@ -204,6 +205,7 @@ package nolina_model_pkg;
       this.total = bus == BUS_MASK ? 8 : share_bytes(lmul2);
       this.rate = 100;
       this.full_pct = 100;
+      this.beat_bytes = 16;
       for (int g = 0; g < 8; g++)
         group_ready[g] = start_cycle;
       for (int l = 0; l < LANES; l++) begin
@@ -234,6 +236,15 @@ package nolina_model_pkg;
         if (final_cycle[l] != NEVER && final_cycle[l] <= c)
           some = 1'b1;
       return some && !complete_by(c);
+    endfunction
+
+    function int first_final();
+      int m;
+      m = NEVER;
+      for (int l = 0; l < LANES; l++)
+        if (final_cycle[l] != NEVER && (m == NEVER || final_cycle[l] < m))
+          m = final_cycle[l];
+      return m;
     endfunction
 
     function int last_final();
@@ -326,7 +337,6 @@ package nolina_model_pkg;
     logic [2:0] missed;
     logic [2:0] expect_rf_mask;
     logic [2:0] expect_rf;
-    bit split;
 
     function new();
       issued = 0;
@@ -485,13 +495,11 @@ package nolina_model_pkg;
         if (x.issued == 0 && x.seq >= armed_below)
           continue;
         if (known_eligible(x, s)) begin
-          string note;
-          note = x.split ? " (dispatched after the final beat in some lanes and before it in others)" : "";
           if (iss.valid)
-            return $sformatf("select cycle %0d granted uop %0h although older %s was eligible for group %0d%s",
-                             s, iss.uop, x.name(), x.issued, note);
-          return $sformatf("select cycle %0d granted nothing although %s was eligible for group %0d%s",
-                           s, x.name(), x.issued, note);
+            return $sformatf("select cycle %0d granted uop %0h although older %s was eligible for group %0d",
+                             s, iss.uop, x.name(), x.issued);
+          return $sformatf("select cycle %0d granted nothing although %s was eligible for group %0d",
+                           s, x.name(), x.issued);
         end
       end
       return "";

@@ -64,7 +64,6 @@ module nolina_dispatch #(
 
     output reg                  alc_valid,
     output reg  [3:0]           alc_entry,
-    output reg                  alc_lmul2,
     output reg  [4:0]           alc_a_tag,
     output reg  [4:0]           alc_b_tag,
     output reg  [7:0]           alc_a_mode,
@@ -258,7 +257,6 @@ module nolina_dispatch #(
         if (!core_rst_n) begin
             alc_valid  <= 1'b0;
             alc_entry  <= 4'd0;
-            alc_lmul2  <= 1'b0;
             alc_a_tag  <= 5'd0;
             alc_b_tag  <= 5'd0;
             alc_a_mode <= 8'd0;
@@ -266,7 +264,6 @@ module nolina_dispatch #(
         end else begin
             alc_valid  <= allocate;
             alc_entry  <= alloc_entry;
-            alc_lmul2  <= head_lmul2;
             alc_a_tag  <= head_vs1;
             alc_b_tag  <= head_vs2;
             alc_a_mode <= a_mode;

@@ -25,7 +25,6 @@ module nolina_lane #(
     output wire [127:0] opd_b,
     input  wire         alc_valid,
     input  wire [3:0]   alc_entry,
-    input  wire         alc_lmul2,
     input  wire [1:0]   alc_a_mode,
     input  wire [4:0]   alc_a_tag,
     input  wire [1:0]   alc_b_mode,

@@ -175,7 +175,6 @@ module nolina_vrs #(
 
     wire        alc_valid;
     wire [3:0]  alc_entry;
-    wire        alc_lmul2;
     wire [4:0]  alc_a_tag;
     wire [4:0]  alc_b_tag;
     wire [7:0]  alc_a_mode;
@@ -330,7 +329,6 @@ module nolina_vrs #(
         .queue_count        (queue_count),
         .alc_valid          (alc_valid),
         .alc_entry          (alc_entry),
-        .alc_lmul2          (alc_lmul2),
         .alc_a_tag          (alc_a_tag),
         .alc_b_tag          (alc_b_tag),
         .alc_a_mode         (alc_a_mode),
@@ -666,7 +664,6 @@ module nolina_vrs #(
         .opd_b          (opd0_b),
         .alc_valid      (alc_valid),
         .alc_entry      (alc_entry),
-        .alc_lmul2      (alc_lmul2),
         .alc_a_mode     (alc_a_mode[1:0]),
         .alc_a_tag      (alc_a_tag),
         .alc_b_mode     (alc_b_mode[1:0]),
@@ -722,7 +719,6 @@ module nolina_vrs #(
         .opd_b          (opd1_b),
         .alc_valid      (alc_valid),
         .alc_entry      (alc_entry),
-        .alc_lmul2      (alc_lmul2),
         .alc_a_mode     (alc_a_mode[3:2]),
         .alc_a_tag      (alc_a_tag),
         .alc_b_mode     (alc_b_mode[3:2]),
@@ -778,7 +774,6 @@ module nolina_vrs #(
         .opd_b          (opd2_b),
         .alc_valid      (alc_valid),
         .alc_entry      (alc_entry),
-        .alc_lmul2      (alc_lmul2),
         .alc_a_mode     (alc_a_mode[5:4]),
         .alc_a_tag      (alc_a_tag),
         .alc_b_mode     (alc_b_mode[5:4]),
@@ -834,7 +829,6 @@ module nolina_vrs #(
         .opd_b          (opd3_b),
         .alc_valid      (alc_valid),
         .alc_entry      (alc_entry),
-        .alc_lmul2      (alc_lmul2),
         .alc_a_mode     (alc_a_mode[7:6]),
         .alc_a_tag      (alc_a_tag),
         .alc_b_mode     (alc_b_mode[7:6]),

@@ -21,6 +21,16 @@ vars = { MODE = "shift" }
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
 # lane budgets, derived from the top's and from the wakeup split in the specification
 [[timing.port]]
 name = ["wba_*", "wbl_*"]
@@ -68,3 +78,4 @@ load_ff = 10
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+

@@ -334,8 +334,8 @@ module nolina_tb;
   int k_noise_pct;
   int k_junk_pct;
   int k_lead;
+  int k_lead_skew;
   bit k_pick_oldest;
-  bit k_split_ok;
 
   function automatic void default_knobs();
     k_offer_pct = 80;
@@ -359,8 +359,8 @@ module nolina_tb;
     k_noise_pct = 6;
     k_junk_pct = 50;
     k_lead = 6;
+    k_lead_skew = 0;
     k_pick_oldest = 1'b0;
-    k_split_ok = 1'b0;
   endfunction
 
   function automatic bit chance(int pct);
@@ -378,9 +378,8 @@ module nolina_tb;
              sb.inflight.size(), writers.size(), steps.size());
     foreach (sb.inflight[i])
       if (i < 20)
-        $display("  %s accepted in cycle %0d, %0d of %0d groups issued%s", sb.inflight[i].name(),
-                 sb.inflight[i].accept_cycle, sb.inflight[i].issued, sb.inflight[i].groups,
-                 sb.inflight[i].split ? ", dispatched after the final beat in some lanes and before it in others" : "");
+        $display("  %s accepted in cycle %0d, %0d of %0d groups issued", sb.inflight[i].name(),
+                 sb.inflight[i].accept_cycle, sb.inflight[i].issued, sb.inflight[i].groups);
     foreach (writers[i])
       if (i < 20)
         $display("  writer %0d bus %0d tag %0d lmul %0d: sent %0d %0d %0d %0d of %0d", writers[i].id, writers[i].bus,
@@ -428,7 +427,7 @@ module nolina_tb;
     return 1'b0;
   endfunction
 
-  // 0: ready, 1: pending on w, 2: must wait (overlaps a producer of another group)
+  // 0: ready, 1: pending on w, 2: must wait
   function automatic int source_state(logic [4:0] base, bit lmul2, output nolina_writer w);
     logic [31:0] regs;
     w = null;
@@ -441,16 +440,19 @@ module nolina_tb;
           return 2;
         w = p;
       end
+    // the final beat has passed in some lanes only, so the source is neither pending nor ready yet
+    if (w != null && w.split_by(cycle - 1))
+      return 2;
     return w == null ? 0 : 1;
   endfunction
 
-  function automatic bit mask_pending(output nolina_writer w);
+  // as source_state, for the mask: a producer of v0 on wba or wbl holds a masked instruction back
+  function automatic int mask_state(output nolina_writer w);
     w = null;
-    if (in_flight(0)) begin
-      w = producer_of[0];
-      return 1'b1;
-    end
-    return 1'b0;
+    if (!in_flight(0))
+      return 0;
+    w = producer_of[0];
+    return w.bus == BUS_MASK ? 1 : 2;
   endfunction
 
   function automatic void write_rf_byte(nolina_writer w, int lane, int offset, logic [7:0] value);
@@ -501,8 +503,10 @@ module nolina_tb;
   function automatic void start_writer(nolina_op op);
     nolina_writer w;
     w = new_writer(op.bus, op.tag, op.lmul2, op.sew, op.rate, op.full_pct);
+    w.beat_bytes = op.beat_bytes;
     for (int l = 0; l < LANES; l++)
-      w.hold[l] = cycle + 1 + op.delay + (op.bus == BUS_MASK ? 0 : pick(0, k_skew_max));
+      w.hold[l] = cycle + 1 + op.delay + (op.bus == BUS_MASK ? 0 : op.lane_delay[l] >= 0 ? op.lane_delay[l] :
+                                                                    pick(0, k_skew_max));
     if (op.bus == BUS_MASK)
       for (int l = 1; l < LANES; l++)
         w.hold[l] = w.hold[0];
@@ -515,18 +519,6 @@ module nolina_tb;
 
   // instructions
 
-  // a producer that has finished in some lanes and not in others (see k_split_ok)
-  function automatic bit split_source(bit used, logic [4:0] base, bit lmul2);
-    nolina_writer w;
-    if (!used || source_state(base, lmul2, w) != 1)
-      return 1'b0;
-    return w.split_by(cycle - 1);
-  endfunction
-
-  function automatic bit split_sources(bit a_en, logic [4:0] vs1, bit b_en, logic [4:0] vs2, bit lmul2);
-    return !k_split_ok && (split_source(a_en, vs1, lmul2) || split_source(b_en, vs2, lmul2));
-  endfunction
-
   function automatic bit instr_legal(nolina_op op);
     nolina_writer w;
     if (op.result && group_in_flight(group_registers(op.vd, op.lmul2)))
@@ -535,7 +527,7 @@ module nolina_tb;
       return 1'b0;
     if (op.b_en && source_state(op.vs2, op.lmul2, w) == 2)
       return 1'b0;
-    if (split_sources(op.a_en, op.vs1, op.b_en, op.vs2, op.lmul2))
+    if (op.masked && mask_state(w) == 2)
       return 1'b0;
     return 1'b1;
   endfunction
@@ -577,7 +569,7 @@ module nolina_tb;
       x.b_pend = 1'b1;
       x.b_writer = w;
     end
-    if (!x.vm && mask_pending(w)) begin
+    if (!x.vm && mask_state(w) == 1) begin
       x.m_pend = 1'b1;
       x.m_writer = w;
     end
@@ -617,7 +609,18 @@ module nolina_tb;
     if (w == null || w.any_sent())
       return;
     for (int l = 0; l < LANES; l++)
-      w.hold[l] = cycle + lead;
+      w.hold[l] = cycle + lead + (w.bus == BUS_MASK || k_lead_skew == 0 ? 0 : pick(0, k_lead_skew));
+  endfunction
+
+  // a source whose producer starts only after its consumer is armed is captured, on a station that holds nothing back
+  function automatic void expect_captures(nolina_instr x);
+    nolina_writer w[3];
+    w = '{x.a_writer, x.b_writer, x.m_writer};
+    for (int i = 0; i < 3; i++)
+      if (w[i] != null && !w[i].any_sent()) begin
+        x.expect_rf_mask[i] = 1'b1;
+        x.expect_rf[i] = 1'b0;
+      end
   endfunction
 
   function automatic void accept(nolina_instr x, nolina_op op);
@@ -638,8 +641,8 @@ module nolina_tb;
       hold_writer(x.b_writer, op.hold_writers);
       hold_writer(x.m_writer, op.hold_writers);
     end
-    x.split = (x.a_writer != null && x.a_writer.split_by(cycle - 1)) ||
-              (x.b_writer != null && x.b_writer.split_by(cycle - 1));
+    if (op.expect_capture)
+      expect_captures(x);
     sb.accept(x);
     accept_log.push_back(cycle);
     accepted_now = x;
@@ -682,6 +685,8 @@ module nolina_tb;
         writer_started = 1'b1;
         void'(steps.pop_front());
       end else begin
+        if (op.head_cycle < 0)
+          op.head_cycle = cycle;
         if (!instr_legal(op))
           break;
         if (!op.eager && !chance(k_offer_pct))
@@ -691,7 +696,8 @@ module nolina_tb;
         void'(steps.pop_front());
       end
     end
-    if (offered != null && split_sources(offered.a_en, offered.vs1, offered.b_en, offered.vs2, offered.lmul2)) begin
+    // an offer not yet taken is withdrawn when its producer's final beat reaches some lanes
+    if (offered != null && !instr_legal(offered_op)) begin
       steps.push_front(offered_op);
       offered = null;
     end
@@ -719,7 +725,7 @@ module nolina_tb;
     logic [127:0] data;
     offset = w.sent[l];
     room = 16 - offset % 16;
-    most = room >> w.sew;
+    most = (room < w.beat_bytes ? room : w.beat_bytes) >> w.sew;
     count = chance(w.full_pct) ? most : pick(1, most);
     length = count << w.sew;
     data = '0;
@@ -838,13 +844,13 @@ module nolina_tb;
   // random program
 
   function automatic logic [4:0] pool_register(bit lmul2);
-    return lmul2 ? 5'(2 * pick(1, 14)) : 5'(pick(1, 29));
+    return lmul2 ? 5'(2 * pick(0, 14)) : 5'(pick(0, 29));
   endfunction
 
   function automatic logic [4:0] pick_source(bit lmul2);
     if (chance(k_chain_pct)) begin
       logic [4:0] found[$];
-      for (int r = 1; r < 30; r++)
+      for (int r = 0; r < 30; r++)
         if (in_flight(r) && producer_of[r].tag == 5'(r) && producer_of[r].lmul2 == lmul2 &&
             producer_of[r].bus != BUS_MASK)
           found.push_back(5'(r));
@@ -930,6 +936,9 @@ module nolina_tb;
         vd = pool_register(lmul2);
     op = instr_op(vd, result, pick_source(lmul2), chance(k_src_en_pct), pick_source(lmul2), chance(k_src_en_pct),
                   chance(k_mask_pct), sew, lmul2, random_vl(sew, lmul2));
+    // a masked instruction never writes v0, as in the RVV encoding
+    if (op.masked && vd == 5'd0)
+      op.vd = lmul2 ? 5'd2 : 5'd1;
     return op;
   endfunction
 
@@ -1393,6 +1402,9 @@ module nolina_tb;
       add(ready_lmul2(1'b0, 5'd24, chance(30)));
     wait_drained();
 
+    for (int r = 0; r < 48; r++)
+      fill_round(r);
+
     // chained LMUL-1 results offered every cycle
     for (int i = 0; i < 40; i++) begin
       nolina_op op;
@@ -1464,6 +1476,117 @@ module nolina_tb;
     wait_drained();
   endtask
 
+  // every entry in use at once, each round with a single masked instruction at its own position
+  // style 0: both sources pending
+  // style 1: one source pending, the other ready on a register of its own
+  // style 2: LMUL 2 in entries 8 to 15, behind LMUL-1 consumers of slow producers
+  // style 3: producers streaming from a few cycles before their consumer is offered
+  task automatic fill_round(int round);
+    int style;
+    bit held;
+    int masked_at;
+    bit mask_pending;
+    logic [4:0] tags[16];
+    style = round % 4;
+    held = style != 3 && round % 8 < 4;
+    masked_at = round % 16;
+    mask_pending = round >= 16;
+    k_lead_skew = held ? pick(0, 12) : 0;
+    if (mask_pending)
+      add(writer_op(BUS_MASK, 5'd0, 1'b0, 2'd0, pick(30, 100), 100, held ? 200 : pick(0, 30)));
+
+    // producers
+    for (int i = 0; i < (style == 0 || style == 3 ? 16 : 8); i++) begin
+      nolina_op op;
+      tags[i] = style == 2 ? 5'(2 + 2 * i) : 5'(1 + i);
+      if (style == 3) begin
+        op = writer_op(chance(50) ? BUS_LOAD : BUS_ARITH, tags[i], 1'b0, 2'd0, 100, 0, 12 - i / 2);
+        for (int l = 0; l < LANES; l++)
+          op.lane_delay[l] = pick(0, 2);
+      end else
+        op = writer_op(chance(50) ? BUS_LOAD : BUS_ARITH, tags[i], style == 2, 2'(pick(0, 3)), pick(30, 100),
+                       pick(0, 100), held ? 200 : pick(0, 40));
+      add(op);
+    end
+    if (style == 2)
+      for (int i = 0; i < 8; i++)
+        add(writer_op(chance(50) ? BUS_LOAD : BUS_ARITH, 5'(18 + i), 1'b0, 2'(pick(0, 3)), pick(20, 60),
+                      pick(0, 100), 60 + pick(0, 40)));
+
+    // consumers, in entries 0 to 15 in turn
+    for (int i = 0; i < 16; i++) begin
+      nolina_op op;
+      bit lmul2;
+      logic [1:0] sew;
+      lmul2 = style == 2 && i >= 8;
+      sew = 2'(pick(0, 3));
+      op = instr_op(5'd30, 1'b0, 5'd0, 1'b1, 5'd0, 1'b1, i == masked_at, sew, lmul2,
+                    chance(50) ? vlmax(sew, lmul2) : pick(0, vlmax(sew, lmul2)));
+      if (style == 0 || style == 3) begin
+        op.vs1 = tags[i];
+        op.vs2 = tags[(i + 1) % 16];
+      end else if (style == 1) begin
+        op.vs1 = i < 8 ? tags[i] : 5'(9 + i);
+        op.vs2 = i < 8 ? 5'(9 + i) : tags[i - 8];
+      end else if (i < 8) begin
+        op.vs1 = 5'(18 + i);
+        op.b_en = 1'b0;
+      end else begin
+        op.vs1 = tags[i - 8];
+        op.vs2 = tags[(i - 7) % 8];
+      end
+      if (held && (style != 2 || i >= 8)) begin
+        op.hold_writers = k_lead;
+        op.expect_capture = 1'b1;
+      end
+      op.eager = 1'b1;
+      add(op);
+    end
+    wait_drained();
+    k_lead_skew = 0;
+  endtask
+
+  // sixteen consumers in entries 0 to 15, each with one source whose producer streams around its dispatch in a
+  // single lane and starts in the other lanes once every consumer is armed, with lane and bus rotating by round
+  task automatic late_round(int round);
+    int after;
+    bit on_b;
+    int beats;
+    after = round < 48 ? round / 16 + 1 : 5;
+    beats = round < 48 ? 4 : 8;
+    on_b = (round / 8) % 2;
+    for (int i = 0; i < 16; i++) begin
+      nolina_op op;
+      int lane;
+      lane = (i + round) % 4;
+      op = writer_op((i / 4 + round / 4) % 2 ? BUS_LOAD : BUS_ARITH, 5'(1 + i), 1'b0, 2'(pick(0, 3)), 100, 100, 0);
+      op.beat_bytes = 64 / beats;
+      // producer i starts 15 cycles before consumer i is offered, so the final beat in the lane is at the pins
+      // the given number of cycles after dispatch, with no other producer on that lane and bus at the time
+      for (int l = 0; l < LANES; l++)
+        op.lane_delay[l] = l == lane ? 15 + after - beats : 70 - i;
+      add(op);
+    end
+    for (int i = 0; i < 16; i++) begin
+      nolina_op op;
+      logic [1:0] sew;
+      sew = 2'(pick(0, 3));
+      op = instr_op(5'd30, 1'b0, 5'(1 + i), 1'b1, 5'(17 + i % 13), chance(80), 1'b0, sew, 1'b0,
+                    chance(50) ? vlmax(sew, 1'b0) : pick(1, vlmax(sew, 1'b0)));
+      if (on_b) begin
+        op.vs1 = op.vs2;
+        op.a_en = op.b_en;
+        op.vs2 = 5'(1 + i);
+        op.b_en = 1'b1;
+      end
+      op.expect_rf_mask = on_b ? 3'b010 : 3'b001;
+      op.expect_rf = op.expect_rf_mask;
+      op.eager = 1'b1;
+      add(op);
+    end
+    wait_drained();
+  endtask
+
   // LATE sources and a second waiter on one tag and slot
   task automatic test_late();
     k_offer_pct = 100;
@@ -1531,6 +1654,9 @@ module nolina_tb;
       end
 
     wait_drained();
+    for (int r = 0; r < 64; r++)
+      late_round(r);
+
     // lanes far out of step around dispatch
     k_skew_max = 20;
     k_chain_pct = 90;
@@ -1542,24 +1668,61 @@ module nolina_tb;
     wait_drained();
   endtask
 
-  // consumers dispatched after the final beat in some lanes and before it in others
+  // lanes out of step around dispatch, with a consumer taken in the cycle of the first lane's final beat or held
+  // while the lanes are split and taken as ready in the cycle after the last one
   task automatic test_split();
-    k_split_ok = 1'b1;
     k_offer_pct = 100;
-    k_skew_max = 30;
-    for (int t = 0; t < 6; t++) begin
+    for (int t = 0; t < 12; t++) begin
+      nolina_op producer;
       nolina_op op;
+      nolina_writer w;
+      nolina_instr x;
+      logic [31:0] uop;
       bit lmul2;
+      bit held;
+      bit on_b;
+      int beats;
+      int spread;
       lmul2 = t % 2;
-      add(writer_op(t < 3 ? BUS_LOAD : BUS_ARITH, 5'd8, lmul2, 2'(pick(0, 3)), 100, 100, 0));
-      add_wait(lmul2 ? 20 : 14);
-      op = instr_op(5'd20, 1'b0, t % 3 == 2 ? 5'd4 : 5'd8, 1'b1, t % 3 == 2 ? 5'd8 : 5'd4, 1'b1, chance(30),
-                    2'(pick(0, 3)), lmul2, 500);
+      held = t % 4 >= 2;
+      on_b = t % 3 == 2;
+      beats = group_count(lmul2);
+      producer = writer_op(t < 6 ? BUS_LOAD : BUS_ARITH, 5'd8, lmul2, 2'(pick(0, 3)), 100, 100, 0);
+      for (int l = 0; l < LANES; l++)
+        producer.lane_delay[l] = pick(1, 20);
+      spread = pick(6, 24);
+      producer.lane_delay[t % 4] = 0;
+      producer.lane_delay[(t + 2) % 4] = spread;
+      add(producer);
+      add_wait(held ? beats + pick(1, spread) : beats);
+      op = instr_op(5'd20, 1'b0, on_b ? 5'd4 : 5'd8, 1'b1, on_b ? 5'd8 : 5'd4, 1'b1, chance(30), 2'(pick(0, 3)),
+                    lmul2, pick(1, 512));
       op.eager = 1'b1;
+      op.expect_rf_mask = on_b ? 3'b010 : 3'b001;
+      op.expect_rf = op.expect_rf_mask;
       add(op);
       add_drain();
+      wait_drained();
+
+      uop = {1'b0, 31'(seq - 1)};
+      w = producer_of[8];
+      if (!sb.by_uop.exists(uop) || w == null) begin
+        fail($sformatf("split trial %0d: consumer or producer not found", t));
+        continue;
+      end
+      x = sb.by_uop[uop];
+      if (x.issued != x.groups)
+        fail($sformatf("split trial %0d: %s issued %0d of %0d groups", t, x.name(), x.issued, x.groups));
+      if (!held && (x.accept_cycle != w.first_final() || !(on_b ? x.b_pend : x.a_pend) ||
+                    w.last_final() <= x.accept_cycle))
+        fail($sformatf("split trial %0d: %s accepted in cycle %0d, final beats in cycles %0d to %0d", t, x.name(),
+                       x.accept_cycle, w.first_final(), w.last_final()));
+      if (held && (!w.split_by(op.head_cycle - 1) || x.accept_cycle != w.last_final() + 1 ||
+                   (on_b ? x.b_pend : x.a_pend)))
+        fail($sformatf("split trial %0d: %s offered from cycle %0d, accepted in cycle %0d, final beats in cycles %0d to %0d",
+                       t, x.name(), op.head_cycle, x.accept_cycle, w.first_final(), w.last_final()));
     end
-    wait_drained();
+
     k_skew_max = 20;
     k_chain_pct = 90;
     k_rate_min = 20;
@@ -1623,8 +1786,15 @@ module nolina_tb;
 
   // the next core reset starts with an instruction on dsp_, to be taken in the first cycle of dsp_ready
   function automatic void offer_through_reset();
+    nolina_op op;
+    // then both slots wait on v0, a tag that every entry's slots hold from the reset
+    op = instr_op(5'd22, 1'b0, 5'd0, 1'b1, 5'd0, 1'b1, 1'b0, 2'(pick(0, 3)), 1'b0, 256);
+    op.eager = 1'b1;
+    op.hold_writers = k_lead;
+    op.expect_capture = 1'b1;
+    steps.push_front(op);
+    steps.push_front(writer_op(chance(50) ? BUS_LOAD : BUS_ARITH, 5'd0, 1'b0, 2'(pick(0, 3)), 100, 50, 20));
     if (offered == null) begin
-      nolina_op op;
       op = instr_op(5'd20, 1'b0, 5'd2, 1'b1, 5'd4, 1'b1, 1'b1, 2'd1, 1'b0, 77);
       op.eager = 1'b1;
       steps.push_front(op);

@@ -22,26 +22,35 @@ package nolina_tb_pkg;
     logic [2:0] expect_rf_mask;
     logic [2:0] expect_rf;
     int hold_writers;
+    bit expect_capture;
     bit eager;
 
     int bus;
     logic [4:0] tag;
     int rate;
     int full_pct;
+    int beat_bytes;
     int delay;
 
     int cycles;
     int wait_until;
+    int head_cycle;
+    int lane_delay[4];
 
     function new(int kind);
       this.kind = kind;
       expect_rf_mask = '0;
       expect_rf = '0;
       hold_writers = 0;
+      expect_capture = 0;
       eager = 0;
       wait_until = -1;
+      head_cycle = -1;
+      foreach (lane_delay[l])
+        lane_delay[l] = -1;
       rate = 100;
       full_pct = 100;
+      beat_bytes = 16;
       delay = 0;
     endfunction
   endclass

@@ -53,6 +53,7 @@ module nolina_tb_rules
   bit wide[32];
   int bus_of[32];
   logic [3:0] finals[32];
+  bit ended[32];
   int next_offset[2][4][32];
   int next_word[32];
 
@@ -60,6 +61,7 @@ module nolina_tb_rules
     failures = 0;
     for (int r = 0; r < 32; r++) begin
       active[r] = 0;
+      ended[r] = 0;
       finals[r] = '0;
       next_word[r] = 0;
       for (int b = 0; b < 2; b++)
@@ -87,23 +89,37 @@ module nolina_tb_rules
   endfunction
 
   function automatic void open_producer(int bus, logic [4:0] base, bit lmul2);
+    logic [31:0] dest;
+    dest = group_registers(base, bus == BUS_MASK ? 1'b0 : lmul2);
+    for (int r = 0; r < 32; r++)
+      if ((group_registers(5'(r), wide[r]) & dest) != 0)
+        ended[r] = 1'b0;
     active[base] = 1'b1;
     wide[base] = bus == BUS_MASK ? 1'b0 : lmul2;
     bus_of[base] = bus;
     finals[base] = '0;
   endfunction
 
-  // source state at dispatch: a pending source names a producer in flight (D2), a ready one has none (D3)
+  // D2 and D3 at dispatch, before this cycle's beats are counted in finals
   function automatic void check_source(string name, logic [4:0] base, bit pending);
     logic [31:0] regs;
     regs = group_registers(base, dsp_lmul2);
     if (pending) begin
-      assert (names_producer(base, dsp_lmul2))
-      else report("D2", $sformatf("%s v%0d pending at LMUL %0d without a producer of that group on wba or wbl",
-                                  name, base, dsp_lmul2 ? 2 : 1));
+      if (names_producer(base, dsp_lmul2)) begin
+        assert (finals[base] == 4'h0)
+        else report("D3", $sformatf("%s v%0d dispatched as pending after its producer's final beat reached lanes %b",
+                                    name, base, finals[base]));
+      end else if (ended[base] && wide[base] == dsp_lmul2 && bus_of[base] != BUS_MASK) begin
+        report("D3", $sformatf("%s v%0d dispatched as pending after its producer's final beat reached every lane",
+                               name, base));
+      end else begin
+        report("D2", $sformatf("%s v%0d pending at LMUL %0d without a producer of that group on wba or wbl",
+                               name, base, dsp_lmul2 ? 2 : 1));
+      end
     end else begin
       assert ((in_flight() & regs) == 0)
-      else report("D3", $sformatf("%s v%0d dispatched as ready while its producer has not finished", name, base));
+      else report("D3", $sformatf("%s v%0d dispatched as ready before the final beat reached every lane a cycle earlier (lanes %b)",
+                                  name, base, finals[base]));
     end
   endfunction
 
@@ -111,6 +127,7 @@ module nolina_tb_rules
     if (!rst_n) begin
       for (int r = 0; r < 32; r++) begin
         active[r] = 0;
+        ended[r] = 0;
         next_word[r] = 0;
         for (int b = 0; b < 2; b++)
           for (int l = 0; l < 4; l++)
@@ -207,8 +224,10 @@ module nolina_tb_rules
           finals[msk_tag] = '1;
       end
       for (int r = 0; r < 32; r++)
-        if (active[r] && finals[r] == 4'hf)
+        if (active[r] && finals[r] == 4'hf) begin
           active[r] = 1'b0;
+          ended[r] = 1'b1;
+        end
     end
   end
 
