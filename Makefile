@@ -88,7 +88,7 @@ test-flow:
 clean:
 	rm -rf $(OUT)
 
-.PHONY: cts global_route route gds views layout signoff images
+.PHONY: cts global_route detail_route route gds views layout signoff images
 
 ROUTE_COMMON := flow/load_corners.tcl flow/$(LEVEL).tcl constraints/$(LEVEL).sdc $(LANE_VIEWS)
 
@@ -100,8 +100,12 @@ global_route: cts
 	@$(STAGE) $@ $(OUT)/global_route.odb $(OUT)/cts.odb $(ROUTE_COMMON) flow/global_route.tcl -- \
 	  $(OPENROAD) flow/global_route.tcl
 
-route: global_route
-	@$(STAGE) $@ $(OUT)/final.odb $(OUT)/global_route.odb $(ROUTE_COMMON) flow/route.tcl -- \
+detail_route: global_route
+	@$(STAGE) $@ $(OUT)/detail_route.odb $(OUT)/global_route.odb $(ROUTE_COMMON) flow/detail_route.tcl -- \
+	  $(OPENROAD) flow/detail_route.tcl
+
+route: detail_route
+	@$(STAGE) $@ $(OUT)/final.odb $(OUT)/detail_route.odb $(ROUTE_COMMON) flow/route.tcl -- \
 	  $(OPENROAD) flow/route.tcl
 
 # the kit's cells and, at the top, the lane's GDS fill the streamed DEF; the register file macros have no layout
@@ -150,3 +154,4 @@ images:
 	  tail -1 build/$$level/logs/image.log; \
 	done
 include flow/ci.mk
+include flow/dft.mk

@@ -35,8 +35,9 @@ ci-early:
 	  < /dev/null > $(CI_DIR)/nolina_vrs.early.log 2>&1 || { tail -30 $(CI_DIR)/nolina_vrs.early.log; exit 1; }
 	@tail -1 $(CI_DIR)/nolina_vrs.early.log
 
+# each step stops the run on a failure, so reaching the end means all five passed
 ci: ci-function ci-flow ci-early
-	@echo "ci: every step passed"
+	@echo "ci: 5 passed, 0 failed"
 
 # supply feed points of the top, from its power grid; the fragment is committed
 bumps:

@@ -1,0 +1,56 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set out $::env(OUT)
+set level $::env(LEVEL)
+set corners {SS FF}
+
+source $platform/liberty_suppressions.tcl
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+
+# slow and fast corners in one session, so that repair sees setup and hold where each binds
+define_corners {*}$corners
+foreach corner $corners {
+  source flow/$level.tcl
+  foreach flavour {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2\[12\]????.lib*]] 0]
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+set corner [lindex $corners 0]
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* ICGx*DC*}
+set hold_margin 10
+
+proc open_routed_stage {checkpoint} {
+  global platform level
+  read_db $checkpoint
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.sdc
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use [get_lib_cells $::dont_use]
+}
+
+proc timing_summary {label} {
+  set lines {}
+  foreach corner $::corners {
+    set setup [sta::worst_slack -scene $corner -max]
+    set hold [sta::worst_slack -scene $corner -min]
+    lappend lines [format "%s %s setup %.1f ps hold %.1f ps" $label $corner $setup $hold]
+  }
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  lappend lines [format "%s tns %.1f ps" $label $tns]
+  puts [join $lines \n]
+  return $lines
+}
