@@ -96,3 +96,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/regport_p3_early_request.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/decode_d3_split_pending.patch"
+fails = "bench"

@@ -1561,8 +1561,8 @@ module nolina_tb;
       lane = (i + round) % 4;
       op = writer_op((i / 4 + round / 4) % 2 ? BUS_LOAD : BUS_ARITH, 5'(1 + i), 1'b0, 2'(pick(0, 3)), 100, 100, 0);
       op.beat_bytes = 64 / beats;
-      // producer i starts 15 cycles before consumer i is offered, so the final beat in the lane is at the pins
-      // the given number of cycles after dispatch, with no other producer on that lane and bus at the time
+      // producer i starts 15 cycles before consumer i is offered, so its final beat in that lane reaches the pins
+      // 'after' cycles past the dispatch, while no other producer uses that lane and bus
       for (int l = 0; l < LANES; l++)
         op.lane_delay[l] = l == lane ? 15 + after - beats : 70 - i;
       add(op);
@@ -1719,7 +1719,7 @@ module nolina_tb;
                        x.accept_cycle, w.first_final(), w.last_final()));
       if (held && (!w.split_by(op.head_cycle - 1) || x.accept_cycle != w.last_final() + 1 ||
                    (on_b ? x.b_pend : x.a_pend)))
-        fail($sformatf("split trial %0d: %s offered from cycle %0d, accepted in cycle %0d, final beats in cycles %0d to %0d",
+        fail($sformatf("split trial %0d: %s held from cycle %0d, accepted in cycle %0d, final beats in cycles %0d to %0d",
                        t, x.name(), op.head_cycle, x.accept_cycle, w.first_final(), w.last_final()));
     end
 
