@@ -149,7 +149,8 @@ signoff:
 images:
 	@mkdir -p doc/images
 	@for level in nolina_lane nolina_vrs; do \
-	  klayout -zz -rd gds=build/$$level/final.gds -rd out=doc/images/$$level.png -r scripts/layout_image.py \
+	  klayout -zz -rd def_file=build/$$level/final.def -rd lefs=build/nolina_lane/nolina_lane.lef -rd width=640 \
+	    -rd out=doc/images/$$level.png -r scripts/layout_picture.py \
 	    > build/$$level/logs/image.log 2>&1 || { tail build/$$level/logs/image.log; exit 1; }; \
 	  tail -1 build/$$level/logs/image.log; \
 	done

@@ -90,10 +90,6 @@ proc hang_on_leaves {detached report} {
   global_connect
 }
 
-# every port meets a buffer, which also takes the ports' load off their drivers' slew
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-detailed_placement
-
 set report [open $out/cts_report.txt w]
 source flow/$level.cts.tcl
 
@@ -106,7 +102,8 @@ read_sdc constraints/$level.sdc
 estimate_parasitics -placement
 puts $report [join [timing_summary tree] \n]
 
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $repair_utilization
+# port buffers stay, since each port must meet a buffer and takes its slew from it
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
 check_placement

@@ -4,8 +4,10 @@ open_stage $out/stitch.odb
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* ICGx*DC*}]
 estimate_parasitics -placement
 
-# a buffer at every input port, so that no port meets logic directly; synthesis already buffers the outputs
-buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+# a buffer at every input port, so that no port meets logic directly; synthesis already buffers most outputs
+if {$buffer_input_ports} {
+  buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+}
 
 # electrical rules, then a legal start for timing repair
 repair_design -slew_margin 10 -cap_margin 10

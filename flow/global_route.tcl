@@ -21,7 +21,7 @@ puts $report [join [timing_summary routed] \n]
 repair_design -slew_margin 10 -cap_margin 10
 reroute_moved
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 40 -repair_tns 100 -max_utilization $repair_utilization
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 reroute_moved
 

@@ -32,6 +32,7 @@ set scan_chains {clk 0 8}
 set sync_first_stage {*.stage1*}
 
 # placement
+set buffer_input_ports 1
 set slvt_limit 0.32
 set place_density 0.62
 set repair_utilization 75

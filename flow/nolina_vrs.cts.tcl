@@ -31,12 +31,21 @@ proc clock_net {name} {
   return $net
 }
 
+# one buffer at the port drives both the trees and the trunk, so that a balancing buffer on one side leaves the
+# other side's arrival alone
+set port_net [[$block findBTerm clk] getNet]
+set root_net [clock_net clk_root]
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+add_buffer clkbuf_port $spine_middle [expr {$strip_edge - 1.0}] $port_net $root_net
+
 # trunk along the strip: a root above the spine and one buffer halfway between each near and far lane, so that
 # the wire from the root is the same to all four clock pins
-set port_net [[$block findBTerm clk] getNet]
 set strip_middle [expr {$lane_height + $strip_height / 2.0}]
 set trunk [clock_net clk_trunk]
-add_buffer clkbuf_trunk_root $spine_middle $strip_middle $port_net $trunk
+add_buffer clkbuf_trunk_root $spine_middle $strip_middle $root_net $trunk
 foreach {side near far} {west 1 0 east 2 3} {
   set near_pin [expr {[lindex $lane_left $near] + $lane_width / 2.0}]
   set far_pin [expr {[lindex $lane_left $far] + $lane_width / 2.0}]
@@ -89,15 +98,14 @@ while {1} {
     break
   }
   set previous $gap
-  set port_net [[$block findBTerm clk] getNet]
   set output [clock_net clk_balance_$step]
-  foreach iterm [$port_net getITerms] {
+  foreach iterm [$root_net getITerms] {
     if {($gap > 0) == ([[$iterm getInst] getName] ne $lane_head)} {
       $iterm disconnect
       $iterm connect $output
     }
   }
-  add_buffer clkbuf_balance_$step $spine_middle [expr {$strip_edge - 1.0}] $port_net $output BUFx4_ASAP7_75t_L
+  add_buffer clkbuf_balance_$step $spine_middle [expr {$strip_edge - 1.0}] $root_net $output BUFx4_ASAP7_75t_L
   if {$gap < 0} {
     set lane_head clkbuf_balance_$step
   }

@@ -61,6 +61,9 @@ set scan_chains {clk 32 8 reg_clk 40 1}
 set sync_first_stage {*.stage1*}
 
 # placement
+# the buses and operands join the lanes' pins at the die edge, where a port buffer would be legalized north of
+# the lanes and its nets would cross them, so the top leaves its ports to the lanes' own input buffers
+set buffer_input_ports 0
 set slvt_limit 0.32
 set place_density 0.55
 set repair_utilization 75

@@ -75,7 +75,7 @@ load_ff = 10
 
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=10"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 

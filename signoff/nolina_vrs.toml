@@ -53,7 +53,7 @@ stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=10"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 

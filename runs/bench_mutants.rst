@@ -1,0 +1,48 @@
+Bench: mutant scores
+====================
+
+The first mutant run at the top could not start, because the ``split`` run broke decode rule D3 as the interface
+specification now states it and hung with no mutant on::
+
+   error run: with no mutant on, run test=split,seed=12 of nolina_tb does not pass on the RTL as Yosys reads it
+
+Once the bench's decode kept D3, the draw at both levels left most survivors in entries 7 to 15, which the bench
+hardly used, for example::
+
+   survivor 93 (control): rtl/nolina_lane_slot.v:78: u_lane2.g_entry[4].g_used.u_b.take_wba stuck at 0
+   survivor 108 (control): rtl/nolina_select.v:98: 'late_a | seen_late_a' inverted, in the logic of u_select.g_entry[8].ready_a
+
+The ``full`` run now fills all sixteen entries in four styles (both sources pending, one pending and one ready,
+LMUL 2 behind fillers, producers already streaming) with a masked instruction at a rotating position, and the
+``late`` run streams each consumer's producer around dispatch in one lane at a time, rotating lane and bus over every
+entry and both slots. The twelve runs take about 3 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+   * - ``nolina_vrs``
+     - all modules
+     - 24 of 30
+     - 28 of 30
+   * - ``nolina_vrs``
+     - control logic
+     - 10 of 20
+     - 20 of 20
+   * - ``nolina_lane``
+     - all modules
+     - 19 of 30
+     - 28 of 30
+   * - ``nolina_lane``
+     - control logic
+     - 12 of 20
+     - 20 of 20
+
+Three survivors remain, and no behaviour at the ports was found that they change, so they are listed as weaknesses
+of the bench rather than answered: a write-request clock-gate enable stuck at 1 (top 19, lane 6), which only lets the
+register reload its own value; lane 0 buffer 1's write enable stuck on outside BIST (top 30), which rewrites the last
+request into the word that already holds it; and ``~late_d`` stuck at 1 in entry 7 slot B (lane 7), which no stream
+that keeps rule B2 reaches.

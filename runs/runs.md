@@ -1,0 +1,23 @@
+# Layout runs
+
+Slack is in ps at the slow (SS) and fast (FF) corners. Up to global routing it comes from the flow's own estimate
+with both corners loaded; "sign-off" rows are the extracted figures of `signoff run`. Overflow is the global
+router's total in tracks, DRC the detailed router's final markers and the sign-off deck's, area the standard-cell
+area without fill and taps.
+
+| run | level | stage reached | setup WNS SS | setup TNS | hold SS | hold FF | overflow | DRC | cell area um2 | record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | nolina_lane | cts, stopped (RSZ-0060) | -24.5 | -24.5 | -81.2 | -63.8 | | | | lane_cts_macro_clocks.rst |
+| 2 | nolina_lane | cts | 7.9 | 0 | 27.9 | 8.3 | | | | lane_cts_macro_clocks.rst |
+| 2 | nolina_lane | global_route | 5.1 | 0 | 27.2 | 10.0 | 0 | | | |
+| 2 | nolina_lane | detail_route, fill failed (DPL-0050, one flavour of filler) | | | | | 0 | 0 | | |
+| 3 | nolina_lane | final, views, GDS | | | | | 0 | 0 | | |
+| 3 | nolina_lane | sign-off | -31.0 | -863.3 | 24.0 | 7.7 | | 0 | 2263.6 | lane_signoff_first.rst |
+| 4 | nolina_vrs | cts on the placed lane's views | -2083.8 | -2651331 | -1901.3 | -1227.3 | | | | top_cts_trunk.rst |
+| 5 | nolina_vrs | cts on the routed lane's views | -13.6 | -13.6 | 17.8 | 9.1 | | | | top_cts_trunk.rst |
+| 5 | nolina_vrs | global_route, stopped (not converging) | | | | | 28184 | | | top_global_route_congestion.rst |
+| 6 | nolina_vrs | global_route trial, 24 um strip, stopped | -68.6 | -132.3 | 15.2 | 10.0 | 117075 | | | top_global_route_congestion.rst |
+| 7 | nolina_lane | cts, port buffers kept | 5.3 | 0 | 17.5 | 8.3 | | | | lane_signoff_first.rst |
+| 7 | nolina_lane | global_route, 40 ps setup margin | 11.0 | 0 | 28.6 | 3.6 | 0 | | | lane_signoff_first.rst |
+| 7 | nolina_lane | final, views, GDS | | | | | 0 | 0 | | |
+| 7 | nolina_lane | sign-off | -35.1 | -1133 | 27.3 | 2.5 | | 0 | 2349.8 | lane_signoff_first.rst |
