@@ -136,6 +136,8 @@ layout: gds views
 # every level rebuilt, lane first; each run keeps its own folder and log, and a failing lane still lets the top run
 SIGNOFF_DIR := build/signoff
 signoff:
+	@$(MAKE) --no-print-directory LEVEL=nolina_lane macro_power
+	@$(MAKE) --no-print-directory LEVEL=nolina_vrs macro_power
 	@$(MAKE) --no-print-directory LEVEL=nolina_lane layout
 	@$(MAKE) --no-print-directory LEVEL=nolina_vrs gds
 	@mkdir -p $(SIGNOFF_DIR)

@@ -45,7 +45,7 @@ names are runs of the top-level testbench (``+test=NAME``).
      - high
      - Power and IR read run-time copies of the macro Liberty without internal power, made by a flow script; the
        specification's 1.2 and 0.8 mW stand in its place.
-     - sign-off power run (not yet run)
+     - lane sign-off power run: macro power read from the stripped copies (``runs/lane_power.rst``)
    * - R5
      - A slot waits on a bus it does not watch: ``vmand.mm v0, v1, v2`` with sources from ``vmslt`` (results on
        ``msk_``) never covers, and ``vlm.v v0`` arrives on ``wbl`` while the mask slot watches ``msk_``.
@@ -84,7 +84,7 @@ names are runs of the top-level testbench (``+test=NAME``).
      - medium
      - The virus phase is bracketed by ``FIGURE virus_start_ns`` and ``virus_end_ns``, and power is taken over that
        window only.
-     - sign-off power check with the window (not yet run)
+     - lane sign-off power run, activity counted from 2,055 to 3,050 ns of the workload run (``runs/lane_power.rst``)
    * - R11
      - The wakeup-to-select margin was stated as 60 ps. It is 111 ps, of which about 75 ps goes to OCV, leaving 30 ps
        for the clock difference between lane and top that no limit held.
@@ -147,3 +147,12 @@ names are runs of the top-level testbench (``+test=NAME``).
        decode holds the consumer while the lanes are split.
      - ``split``: dispatch in the cycle of the first lane's final beat, and a consumer held and then dispatched
        ready; bench assertion D3, with a fault patch that makes it fire
+   * - N8
+     - Found at the top's first global routing. The short leg (53 x 60 um) and the 12 um strip hold the top's own
+       cells and carry the allocation, coverage, payload and issue wires to the spine, while the top has only vertical
+       M7 over the lanes. The top's cells filled 81% of the free area there, and global routing overflowed by 28,184
+       tracks (11,262 in the leg, 3,544 in the strip).
+     - high
+     - Open. The outline is reset from the measured areas: a taller strip (a 24 um trial cleared the leg) and a
+       larger leg, with the port buffers kept off the lanes' south pins.
+     - top global routing (``runs/top_global_route_congestion.rst``)

@@ -15,6 +15,8 @@ test-place: global_place
 
 ci-function:
 	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory LEVEL=nolina_lane macro_power
+	@$(MAKE) --no-print-directory LEVEL=nolina_vrs macro_power
 	@for level in nolina_vrs nolina_lane; do \
 	  echo "signoff $$level: function"; \
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/$$level \

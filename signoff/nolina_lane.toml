@@ -17,13 +17,17 @@ name = "shift"
 sdc = ["constraints/nolina_lane.sdc"]
 vars = { MODE = "shift" }
 
+# the kit's view with its internal power taken out (make macro_power), since the specification's macro power
+# replaces it; timing is the kit's, typical only
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+lib = { typical = "build/nolina_lane/macro_power/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+lib = { typical = "build/nolina_lane/macro_power/fakeregfile_64x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
