@@ -91,7 +91,7 @@ names are runs of the top-level testbench (``+test=NAME``).
      - low
      - The specification states 111 ps and a 30 ps bound on the clock difference between a lane's bus registers and
        the top's grant register.
-     - flat timing script across the hierarchy at SS and FF (not yet written)
+     - ``scripts/flat_timing.tcl`` across the hierarchy at SS and FF (written, not yet run: the top is not routed)
    * - R12
      - The locked cell count (38,000 lane, 28,000 top) lets synthesis reach three times the estimates, since sign-off
        allows 1.5 times the count.

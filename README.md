@@ -13,7 +13,9 @@ The lane partition, routed (cell outlines grey, macro obstructions blue, M6 supp
 
 The design is not signed off. The lane runs through the whole flow to GDS and fails four of the sign-off checks. The
 top places and builds its clock tree but does not yet route, so it has no GDS. The figures below name the run that
-made them; the layout runs are listed in `runs/runs.md`.
+made them; the layout runs are listed in `runs/runs.md`. The lane figures come from the lane built and signed off
+on the tree of commit 8ba42cb (RTL unchanged since f6dd89a); the top's placement figures come from the RTL of commit
+488a054, before the lane lost its unread allocation input; the bench figures hold at every later commit.
 
 ## Targets and measured results
 
@@ -29,7 +31,7 @@ made them; the layout runs are listed in `runs/runs.md`.
 | SLVT share | at most 32% | lane 10.1%, top 16.0% | placement |
 | Lane utilization | 54% | 56.8% routed (cells, taps and macros over the core) | lane sign-off |
 | Channels between partitions | at most 10 um | 5 um (lanes 0 and 1, 2 and 3) | floorplan |
-| Static IR drop, lane share | 0.7% at 1.0 times virus power | 1.14% on VDD, 0.99% on VSS (power 58.6 mW in the virus window) | lane sign-off |
+| Static IR drop, lane share | 0.7% at 1.0 times virus power | 1.14% on VDD, 0.99% on VSS (lane power 19.9 mW in the virus window, 10.8 mW of it macros) | lane sign-off |
 | Static IR drop, top share | 1.7% at 1.0 times virus power | not run (no routed top) | |
 | LMUL-2 issue | 8 cycles | 8 | `+test=workload` on RTL and netlists |
 | Lane capture | 256 bits a cycle | 256 | `+test=workload` |
