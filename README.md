@@ -11,8 +11,9 @@ around the vector register file.
 
 The lane partition, routed (cell outlines grey, macro obstructions blue, M6 supply straps and wires orange).
 
-The design is not signed off. The lane runs through the whole flow to GDS and fails four of the sign-off checks. The
-top places and builds its clock tree but does not yet route, so it has no GDS. The figures below name the run that
+The design is not signed off. The lane runs through the whole flow to GDS, and its sign-off run ends SIGNOFF OPEN:
+24 checks pass, and setup at SS, slew and port buffers, and IR drop are open. The top places and builds its clock
+tree but does not yet route, so it has no GDS. The figures below name the run that
 made them; the layout runs are listed in `runs/runs.md`. The lane figures come from the lane built and signed off
 on the tree of commit 8ba42cb (RTL unchanged since f6dd89a); the top's placement figures come from the RTL of commit
 488a054, before the lane lost its unread allocation input; the bench figures hold at every later commit.
