@@ -39,7 +39,8 @@ on the tree of commit 8ba42cb (RTL unchanged since f6dd89a); the top's placement
 | Chained latency | at most 9 cycles | 4 | `+test=workload` |
 | Coverage | 90% of lines and branches | 100% and 100% (lane) | lane sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 at each level | `signoff --only mutants` |
-| Scan shift, four-state reset, BIST on netlists | pass | pass on the placed top and routed lane, once the stray scan-output buffers were removed (now fixed in the flow) | `make dft` |
+| Scan shift on netlists | pass | routed lane: 8 chains of 273, pass | `make LEVEL=nolina_lane dft-scan` |
+| Four-state reset and BIST on netlists | pass | pass on the placed top with the lane netlists, in a copy whose stray scan-output buffers were removed by hand (the flow now removes them); not run on final top netlists | `make dft` |
 | Register port | 4.0 ns each way | met at placement | top placement |
 
 ## Status
