@@ -19,6 +19,9 @@ BLACKBOXES = $(BLACKBOXES_$(LEVEL))
 LANE_DIR ?= build/nolina_lane/eco
 LANE_VIEWS_nolina_vrs := $(LANE_DIR)/nolina_lane.lef $(LANE_DIR)/nolina_lane_SS.lib
 LANE_VIEWS = $(LANE_VIEWS_$(LEVEL))
+# the top's clock steps measure the lanes' registers from the lane's views at SS and FF
+CLOCK_INPUTS_nolina_vrs := flow/clock.tcl $(LANE_DIR)/nolina_lane_FF.lib
+CLOCK_INPUTS = $(CLOCK_INPUTS_$(LEVEL))
 
 export LEVEL OUT THREADS PERIOD_PS LANE_DIR
 export TOP FILES BLACKBOXES MACRO_LIBS
@@ -95,7 +98,7 @@ ROUTE_STEPS = $(wildcard flow/$(LEVEL).route.tcl)
 ROUTE_COMMON := flow/load_corners.tcl flow/$(LEVEL).tcl constraints/$(LEVEL).sdc $(LANE_VIEWS)
 
 cts: place
-	@$(STAGE) $@ $(OUT)/cts.odb $(OUT)/place.odb $(ROUTE_COMMON) flow/cts.tcl flow/$(LEVEL).cts.tcl -- \
+	@$(STAGE) $@ $(OUT)/cts.odb $(OUT)/place.odb $(ROUTE_COMMON) flow/cts.tcl flow/$(LEVEL).cts.tcl $(CLOCK_INPUTS) -- \
 	  $(OPENROAD) flow/cts.tcl
 
 global_route: cts
@@ -107,7 +110,7 @@ detail_route: global_route
 	  $(OPENROAD) flow/detail_route.tcl
 
 routed: detail_route
-	@$(STAGE) $@ $(OUT)/routed.odb $(OUT)/detail_route.odb $(ROUTE_COMMON) flow/route.tcl flow/repair.tcl $(ROUTE_STEPS) -- \
+	@$(STAGE) $@ $(OUT)/routed.odb $(OUT)/detail_route.odb $(ROUTE_COMMON) flow/route.tcl flow/repair.tcl $(ROUTE_STEPS) $(CLOCK_INPUTS) -- \
 	  $(if $(ROUTE_STEPS),sh -c '$(OPENROAD) flow/route.tcl \
 	    && ROUTE_STEP=choose $(OPENROAD) $(ROUTE_STEPS) && ROUTE_STEP=apply $(OPENROAD) $(ROUTE_STEPS)',$(OPENROAD) flow/route.tcl)
 

@@ -48,33 +48,10 @@ detailed_placement
 # the lanes' registers sit halfway between their earliest and latest insertion, as the slow Liberty gives them, behind
 # their clock pins; the latest alone put the top's registers 29 ps after the lanes' middle in release run 38, where
 # the bus inputs, which count from the top's registers, then missed setup at the lanes by 4.1 ps
-set handle [open $lane_dir/nolina_lane_SS.lib]
-set view [read $handle]
-close $handle
-set pattern {pin\("clk"\).*?BOUND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-foreach bound {min max} {
-  if {![regexp [string map [list BOUND $bound] $pattern] $view -> tree_$bound]} {
-    error "no $bound insertion delay on the lane's clk pin"
-  }
-}
-set insertion [expr {($tree_min + $tree_max) / 2.0}]
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == nolina_lane" *] -filter "name == clk"]
-set register_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] &&
-      [get_property [lindex [get_property $pin clocks] 0] full_name] eq "clk"} {
-    lappend register_pins $pin
-  }
-}
+source flow/clock.tcl
+set insertion [lane_insertion $lane_dir SS]
+set lane_pins [lane_clock_pins]
+set register_pins [clock_registers]
 
 # whichever side is early gets buffers at its root, one at a time, until the two are close or change order
 set ::clock_tree_built 1
@@ -84,8 +61,8 @@ set step 0
 set previous 0.0
 while {1} {
   estimate_parasitics -placement
-  set lane_registers [expr {[mean_arrival $lane_pins] + $insertion}]
-  set registers [mean_arrival $register_pins]
+  set lane_registers [expr {[mean [clock_arrivals $lane_pins]] + $insertion}]
+  set registers [mean [clock_arrivals $register_pins]]
   set gap [expr {$lane_registers - $registers}]
   puts $report [format "balance step %d: lane registers %.1f ps, top registers %.1f ps" $step $lane_registers $registers]
   if {abs($gap) < 12.0 || $gap * $previous < 0 || $step >= 40} {
@@ -93,6 +70,9 @@ while {1} {
   }
   set previous $gap
   set output [clock_net clk_balance_$step]
+  set sum_x 0
+  set sum_y 0
+  set moved 0
   foreach iterm [$root_net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
@@ -100,9 +80,19 @@ while {1} {
     if {($gap > 0) == ([[$iterm getInst] getName] ne $lane_head)} {
       $iterm disconnect
       $iterm connect $output
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr moved
     }
   }
-  add_buffer clkbuf_balance_$step $spine_middle [expr {$strip_edge - 1.0}] $root_net $output BUFx4_ASAP7_75t_L
+  if {$moved == 0} {
+    error "balance step $step: no load to take over"
+  }
+  # the buffer stands among the loads that it takes over, so that the port's BUFx12 drives the long wire to them; at
+  # the port it drove the register tree's root 110 um away with a 91 ps edge in run 41
+  add_buffer clkbuf_balance_$step [expr {$sum_x / double($moved * $dbu)}] [expr {$sum_y / double($moved * $dbu)}] \
+    $root_net $output BUFx4_ASAP7_75t_L
   if {$gap < 0} {
     set lane_head clkbuf_balance_$step
   }

@@ -15,42 +15,17 @@ extract_for_timing $::env(CLOCK_REPORT).spef
 
 set report [open $::env(CLOCK_REPORT).partial w]
 source scripts/verdict.tcl
+source flow/clock.tcl
 puts $report "level $level corner $corner"
 
-
-proc arrivals {pins} {
-  set values {}
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival < -1e6 || $arrival > 1e6} {
-      error "[get_full_name $pin] has no clock arrival"
-    }
-    lappend values $arrival
-  }
-  if {[llength $values] == 0} {
-    error "no pins to measure"
-  }
-  return $values
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 
 proc spread {values} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
 # scan flops on clk
-set registers {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match SDFH* [get_property $cell ref_name]] &&
-      [get_property [lindex [get_property $pin clocks] 0] full_name] eq "clk"} {
-    lappend registers $pin
-  }
-}
-set register_arrivals [arrivals $registers]
+set registers [clock_registers]
+set register_arrivals [clock_arrivals $registers]
 set insertion [mean $register_arrivals]
 set latest [tcl::mathfunc::max {*}$register_arrivals]
 set skew [spread $register_arrivals]
@@ -103,23 +78,9 @@ if {$level eq "nolina_lane"} {
     [format "%.1f ps at the latest of %d registers, limit %.0f" $latest [llength $registers] $lane_insertion_limit]
   verdict skew [expr {$skew <= $lane_skew_limit}] [format "%.1f ps between registers, limit %.0f" $skew $lane_skew_limit]
 } else {
-  # the lanes' registers sit halfway between their earliest and latest insertion, as the lane's view at this corner
-  # gives them, behind their clock pins
-  set handle [open $lane_dir/nolina_lane_$corner.lib]
-  set view [read $handle]
-  close $handle
-  set pattern {pin\("clk"\).*?BOUND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-  foreach bound {min max} {
-    if {![regexp [string map [list BOUND $bound] $pattern] $view -> tree_$bound]} {
-      error "no $bound insertion delay on the lane's clk pin in nolina_lane_$corner.lib"
-    }
-  }
-  set lane_insertion [expr {($tree_min + $tree_max) / 2.0}]
-  set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == nolina_lane" *] -filter "name == clk"]
-  if {[llength $lane_pins] != 4} {
-    error "expected 4 lane clock pins, found [llength $lane_pins]"
-  }
-  set lane_arrivals [arrivals $lane_pins]
+  set lane_insertion [lane_insertion $lane_dir $corner]
+  set lane_pins [lane_clock_pins]
+  set lane_arrivals [clock_arrivals $lane_pins]
   foreach pin $lane_pins arrival $lane_arrivals {
     puts $report [format "lane pin %s arrival_ps %.1f" [get_full_name $pin] $arrival]
   }
