@@ -53,7 +53,9 @@ timed from a sharp edge at the clock pin. The top drives each lane's clock pin f
 the edge there is as sharp, and a chip that drives the pin with a slow edge must add the difference (the lane's tree
 is about 30 ps slower under a 150 ps transition at SS). Each input of the model has a scalar setup time taken with a
 sharp edge at the pin as well, so a path that reaches a lane input over a long wire is timed correctly only flat, from
-the lane's netlist and SPEF. The operand and mask macros have typical timing views only, so every path through them is
+the lane's netlist and SPEF. The model's arcs carry no on-chip variation derate: the setup time of ``isc_group[1]``
+is 193.9 ps at SS, which is the path inside the lane without the 5% derate, and 219.9 ps with it. A chip that times
+the lanes by their views must derate those arcs itself or time the lanes flat. The operand and mask macros have typical timing views only, so every path through them is
 an estimate and carries a 10% derate.
 
 The top's abstract is the rectangle of its die. Its obstructions cover the notch on every layer, although the top
@@ -207,9 +209,9 @@ Clocks and resets
 ``clk`` enters on the strip's north edge above the spine and feeds a trunk to the four lanes' clock pins, balanced so
 that the top's own registers are clocked where the lanes' registers are. ``reg_clk`` is asynchronous to ``clk`` and
 reaches only the register port's front end. The insertion delays below are from ``make clock-report`` on the routed
-levels of release run 38 (top) and run 40 (lane), and from the lane's views of run 40, at the mean register unless
-stated. In run 38 the top balanced its registers to the lanes' latest register; the final commit balances them to
-the middle of the lanes' earliest and latest register (run 41: 31.5 ps after it at SS, see ``signoff/pending``).
+levels of release run 42, and from the lane's views, at the mean register unless stated.
+The top's registers sit 0.7 ps after the middle of the lanes' earliest and latest register at SS and 1.6 ps before it
+at FF.
 
 .. list-table::
    :header-rows: 1
@@ -218,14 +220,14 @@ the middle of the lanes' earliest and latest register (run 41: 31.5 ps after it 
      - SS
      - FF
    * - the lanes' clock pins, through the top's trunk
-     - 176.8 to 181.5 ps (4.7 ps apart)
-     - 110.7 to 116.6 ps (5.9 ps apart)
+     - 203.1 to 211.8 ps (8.7 ps apart)
+     - 129.0 to 130.7 ps (1.7 ps apart)
    * - the lanes' registers, from a lane's clock pin (lane timing model, earliest to latest)
      - 190.0 to 236.8 ps
      - 115.0 to 144.4 ps
    * - the top's own registers, from the top's port
-     - 440.0 ps (latest 488.9, skew 73.1)
-     - 265.1 ps (latest 311.4, skew 65.8)
+     - 421.4 ps (latest 466.8, skew 84.8)
+     - 258.1 ps (latest 302.0, skew 68.2)
    * - the lane's registers, lane alone with ``BUFx2_ASAP7_75t_L`` on ``clk``
      - 227.6 ps (latest 256.4, skew 40.9)
      - 137.5 ps (latest 150.3, skew 21.7)

@@ -305,7 +305,13 @@ Clock tree
 ``clk`` enters on the strip's north edge above the spine. A trunk runs both ways along the strip to each lane's clock
 pin, in the middle of its north edge, with equal length to the two near and the two far lanes. The top's own registers
 get a tree balanced to the lanes' pin arrival plus the midpoint of the lanes' earliest and latest internal insertion
-delay, as the lane's slow view gives them. In the lane, a BUFx12 beside the
+delay, as the lane's views give them. A chain of BUFx4 between the port's buffer and the register tree's root makes up
+the difference. Its buffers stand beside the tree's root, so that the port's BUFx12 drives the long wire to it, and
+the chain's length is set on placement estimates. After routing, the trunk's buffers take the threshold-voltage
+flavours that bring the four lane pins closest, and then the chain's buffers take those that bring the top's registers
+closest to the lanes' registers at the worse of SS and FF, on wires extracted as sign-off extracts them. A flavour
+change keeps the cell's footprint, so no wire is touched. The limit is 30 ps at both corners, the part of the wakeup
+path's margin left for the clock difference between the lanes' bus registers and the top's grant registers. In the lane, a BUFx12 beside the
 clock pin drives the roots of the register tree and of the clock gates' trees, so that the port's driver sees one
 input, and the macros' clock pins are hung on the register tree after the tree is built. ``reg_clk`` has its own small tree in the short leg.
 
