@@ -82,3 +82,9 @@ area without fill and taps.
 | 41 | nolina_vrs | final commit on run 40's lane after its ECO: global_route repaired | 25.0 | 0 | 20.4 | 5.6 | 0 | | | release_38.rst |
 | 41 | nolina_vrs | sign-off (recorded): every check passes but ir (tool); flat issue path -9.2 ps, wakeup clocks 42.3 ps apart | 19.3 | 0 | | 8.1 | | 0 | 2384.9 | release_38.rst |
 | 41 | nolina_vrs | ECO (no hot spot, 17 hold buffers): sign-off (recorded), every check passes but ir (tool); flat issue path -3.4 ps, wakeup clocks 42.1 ps apart; top clock check 31.5 ps from the lanes' middle (limit 30) | 22.7 | 0 | | 10.2 | | 0 | 2386.1 | release_38.rst |
+| 42 | nolina_lane | release (clean checkout of 369ec80, 8 threads): sign-off PASS, 29 checks; bit-identical to run 40 | 31.4 | 0 | | 9.5 | 0 | 0 | 2303.0 | release_42.rst |
+| 42 | nolina_lane | ECO (3 hot spots, 9 clock cells moved, 3 strap pairs, IR 0.447%): sign-off PASS, 30 checks | 25.8 | 0 | | 9.6 | | 0 | 2303.9 | release_42.rst |
+| 42 | nolina_vrs | global_route repaired | 10.9 | 0 | 19.1 | 9.0 | 0 | | | release_42.rst |
+| 42 | nolina_vrs | sign-off OPEN, only ir (tool); top clocks +0.7 ps SS, -1.6 ps FF from the lanes' middle | 19.6 | 0 | | 9.5 | | 0 | 2423.0 | release_42.rst |
+| 42 | nolina_vrs | ECO (no hot spot, 6 hold buffers): sign-off OPEN, only ir (tool); flat issue path -1.7 ps SS, wakeup clocks 18.9 ps apart | 19.6 | 0 | | 10.0 | | 0 | 2423.5 | release_42.rst |
+| 43 | nolina_vrs | working build at 369ec80 on run 40's lane after its ECO, from the clock tree: the same netlists as run 42's top, before and after its ECO | 19.6 | 0 | | 9.5 | 0 | 0 | 2423.0 | top_clock_balance.rst |
