@@ -104,4 +104,5 @@ Records
 -------
 
 ``runs/signoff.csv`` holds the figures of the top's two configurations from runs of ``signoff run --record`` on this
-release's build.
+release's build. ``make handoff`` on the same build gathered its 22 views. ``make test-ir``, which ``make signoff``
+does not run, passed 3 of its 4 cases there; ``ir_top_power_x2.txt`` no longer fails (``signoff/pending``).

@@ -13,7 +13,7 @@ The lane partition, routed (cell outlines grey, macro obstructions blue, M6 supp
 
 ![Top layout: the four lanes in the long leg, the spine with the mask macros between lanes 1 and 2, the strip along the lanes' north edges and the short leg](doc/images/nolina_vrs.png)
 
-The top after its ECO stage, from release run 42 (`make images` on the same netlists in the working build): the lanes
+The top after its ECO stage (`make images` on run 43, whose netlists equal release run 42's): the lanes
 as their abstracts, the two mask macros in blue, the 32 um strip outlined, the band of port buffers along the south
 edge, and the top's own cells shaded by the share of each 2 um bin that they cover (fill and taps aside, rows in light
 grey). The IR maps in `doc/images` are from release run 42 (`make ir-maps`): the lane before
