@@ -53,9 +53,10 @@ timed from a sharp edge at the clock pin. The top drives each lane's clock pin f
 the edge there is as sharp, and a chip that drives the pin with a slow edge must add the difference (the lane's tree
 is about 30 ps slower under a 150 ps transition at SS). Each input of the model has a scalar setup time taken with a
 sharp edge at the pin as well, so a path that reaches a lane input over a long wire is timed correctly only flat, from
-the lane's netlist and SPEF. The model's arcs carry no on-chip variation derate: the setup time of ``isc_group[1]``
-is 193.9 ps at SS, which is the path inside the lane without the 5% derate, and 219.9 ps with it. A chip that times
-the lanes by their views must derate those arcs itself or time the lanes flat. The operand and mask macros have typical timing views only, so every path through them is
+the lane's netlist and SPEF. The model's setup and hold values include the 5% on-chip variation derate of the
+paths inside the lane. The timing model writer leaves it out, so each value is written again from the worst derated
+path that the input starts (the setup time of ``isc_group[1]`` falling is 222.0 ps at SS with the derate, 193.9 ps
+without). Its delay arcs carry no derate, because the chip derates them as cell delays. The operand and mask macros have typical timing views only, so every path through them is
 an estimate and carries a 10% derate.
 
 The top's abstract is the rectangle of its die. Its obstructions cover the notch on every layer, although the top

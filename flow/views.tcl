@@ -11,6 +11,77 @@ file mkdir $out/views
 extract_for_timing $out/views/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
+# setup and hold arcs of the inputs, in ps, from the worst derated path that each input edge starts
+proc input_check_arcs {} {
+  set arcs {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach {type min_max} {setup max hold min} {
+        set worst ""
+        foreach end [find_timing_paths -${edge}_from $port -path_delay $min_max] {
+          if {![$end is_check] || [$end target_clk] eq "NULL"} {
+            continue
+          }
+          if {$worst eq "" || [$end slack] < [$worst slack]} {
+            set worst $end
+          }
+        }
+        if {$worst eq ""} {
+          continue
+        }
+
+        # measured from the input delay's edge, as write_timing_model measures its own arcs
+        set inside [expr {[$worst data_arrival_time] - [[[$worst path] start_path] arrival]}]
+        set clock [$worst target_clk_delay]
+        set library_check [$worst margin]
+        if {$type eq "setup"} {
+          set arc [expr {$inside - $clock + $library_check}]
+        } else {
+          set arc [expr {$clock + $library_check - $inside}]
+        }
+        dict set arcs $name,$type,$edge [expr {$arc * 1e12}]
+      }
+    }
+  }
+  return $arcs
+}
+
+# the model's setup and hold values leave out the 5% derate of the paths inside the block, while the top derates
+# only its own cells and wires, so each value is written again from this session's derated paths
+set arcs [input_check_arcs]
+set channel [open $out/${level}_$corner.lib]
+set lines [split [read $channel] "\n"]
+close $channel
+set pin ""
+set type ""
+set edge ""
+set rewritten 0
+set model {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set type ""
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> type]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+  } elseif {$type ne "" && [regexp {^(\s*)values\("[-0-9.eE+]+"\);} $line -> indent]} {
+    if {![dict exists $arcs $pin,$type,$edge]} {
+      error "views: no derated $type path from $pin ($edge)"
+    }
+    set line [format {%svalues("%.5f");} $indent [dict get $arcs $pin,$type,$edge]]
+    incr rewritten
+  }
+  lappend model $line
+}
+if {$rewritten != 2 * [llength [regexp -all -inline {timing_type : (?:setup|hold)_rising;} [join $lines "\n"]]]} {
+  error "views: $rewritten check values rewritten, expected two per setup and hold arc"
+}
+set channel [open $out/${level}_$corner.lib w]
+puts -nonewline $channel [join $model "\n"]
+close $channel
+puts "views: $rewritten setup and hold values taken from derated paths"
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   write_verilog $out/views/$level.v
