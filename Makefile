@@ -6,7 +6,6 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 STAGE := scripts/run_stage.sh
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
-COMMON := flow/load.tcl flow/$(LEVEL).tcl constraints/$(LEVEL).sdc
 
 TOP = $(shell python3 scripts/design_json.py top $(DESIGN_JSON))
 FILES = $(shell python3 scripts/design_json.py files $(DESIGN_JSON))
@@ -17,8 +16,10 @@ BLACKBOXES = $(BLACKBOXES_$(LEVEL))
 
 # the top places the lane by its abstract and slow-corner model, written from the lane after its ECO stage
 LANE_DIR ?= build/nolina_lane/eco
-LANE_VIEWS_nolina_vrs := $(LANE_DIR)/nolina_lane.lef $(LANE_DIR)/nolina_lane_SS.lib
+LANE_VIEWS_nolina_vrs := $(LANE_DIR)/nolina_lane.lef $(LANE_DIR)/nolina_lane_SS.lib $(LANE_DIR)/nolina_lane_FF.lib
 LANE_VIEWS = $(LANE_VIEWS_$(LEVEL))
+# every stage that times the top reads the lane's views
+COMMON = flow/load.tcl flow/$(LEVEL).tcl constraints/$(LEVEL).sdc $(LANE_VIEWS)
 # the top's clock steps measure the lanes' registers from the lane's views at SS and FF
 CLOCK_INPUTS_nolina_vrs := flow/clock.tcl $(LANE_DIR)/nolina_lane_FF.lib
 CLOCK_INPUTS = $(CLOCK_INPUTS_$(LEVEL))
@@ -33,7 +34,7 @@ synth:
 	  yosys -c flow/synth.tcl
 
 floorplan: synth
-	@$(STAGE) $@ $(OUT)/floorplan.odb $(OUT)/synth.v $(COMMON) $(LANE_VIEWS) \
+	@$(STAGE) $@ $(OUT)/floorplan.odb $(OUT)/synth.v $(COMMON) \
 	  flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/$(LEVEL).pins.tcl -- \
 	  $(OPENROAD) flow/floorplan.tcl
 

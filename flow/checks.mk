@@ -13,7 +13,7 @@ check-final: route
 
 clock-report: route
 	@for corner in $(CLOCK_CORNERS); do \
-	  CORNER=$$corner $(STAGE) $@_$$corner $(OUT)/clock_$$corner.txt $(OUT)/final.odb $(COMMON) $(LANE_VIEWS) $(CLOCK_INPUTS) \
+	  CORNER=$$corner $(STAGE) $@_$$corner $(OUT)/clock_$$corner.txt $(OUT)/final.odb $(COMMON) $(CLOCK_INPUTS) \
 	    flow/clock.tcl scripts/clock_report.tcl scripts/verdict.tcl -- \
 	    env CORNER=$$corner CLOCK_DB=$(OUT)/final.odb CLOCK_REPORT=$(OUT)/clock_$$corner.txt \
 	    $(OPENROAD) scripts/clock_report.tcl || exit 1; \

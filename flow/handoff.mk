@@ -12,7 +12,7 @@ HANDOFF_FILES := $(call handoff_views,nolina_lane) $(call handoff_views,nolina_v
 
 handoff-sdc:
 	@for mode in $(HANDOFF_MODES); do \
-	  $(STAGE) $@_$$mode $(ECO_OUT)/views/$(LEVEL)_$$mode.sdc $(ECO_OUT)/final.odb $(COMMON) $(LANE_VIEWS) \
+	  $(STAGE) $@_$$mode $(ECO_OUT)/views/$(LEVEL)_$$mode.sdc $(ECO_OUT)/final.odb $(COMMON) \
 	    flow/handoff_sdc.tcl -- \
 	    env MODE=$$mode SDC_DB=$(ECO_OUT)/final.odb SDC_OUT=$(ECO_OUT)/views/$(LEVEL)_$$mode.sdc \
 	    $(OPENROAD) flow/handoff_sdc.tcl || exit 1; \
