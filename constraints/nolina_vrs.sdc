@@ -131,10 +131,18 @@ if {!$signoff_session} {
 }
 
 # port hold in the flow
-# with both corners in one session the flow reads the clk inputs' reference register up to 19 ps later than
-# sign-off does (trial run 36: scan_in[34] from 398.3 ps against 379.6 at SS, msk_tag[2] 10.5 ps later at FF), so
-# its hold repair takes those inputs 20 ps earlier
-if {!$signoff_session} {
-  set_input_delay {*}$outside -min -20 \
+# with both corners in one session the flow's reference register is the one nearest the mean at both, while sign-off
+# takes the one nearest the mean at each corner (trial run 36: 10.5 ps apart at FF), so the flow's hold budgets of
+# the inputs count from the mean of the last corner, as sign-off's do
+if {!$signoff_session && [llength $outside] == 4} {
+  set hold_corner $::corner
+  if {[info exists ::corners]} {
+    set hold_corner [lindex $::corners end]
+  }
+  set hold_mean [mean_clock_arrival clk $hold_corner]
+  set reference_times [dict get [::clock_arrival::at_vertex [lindex [[lindex $outside 3] vertices] 0] rise 1] clk]
+  set hold_shift [expr {$hold_mean - [sta::time_sta_ui [dict get $reference_times $hold_corner]]}]
+  puts [format "port hold budgets from the %s mean, %.1f ps from the reference register" $hold_corner $hold_shift]
+  set_input_delay {*}$outside -min $hold_shift \
     [get_ports -filter "direction == input" [concat test_mode scan_en $scan_inputs {dsp_* wba* wbl* msk_*}]]
 }
