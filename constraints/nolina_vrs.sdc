@@ -135,12 +135,15 @@ if {!$signoff_session} {
 # takes the one nearest the mean at each corner (trial run 36: 10.5 ps apart at FF), so the flow's hold budgets of
 # the inputs count from the mean of the last corner, as sign-off's do
 if {!$signoff_session && [llength $outside] == 4} {
-  set hold_corner $::corner
+  set hold_corner ""
   if {[info exists ::corners]} {
     set hold_corner [lindex $::corners end]
   }
   set hold_mean [mean_clock_arrival clk $hold_corner]
   set reference_times [dict get [::clock_arrival::at_vertex [lindex [[lindex $outside 3] vertices] 0] rise 1] clk]
+  if {[dict size $reference_times] == 1} {
+    set hold_corner [lindex $reference_times 0]
+  }
   set hold_shift [expr {$hold_mean - [sta::time_sta_ui [dict get $reference_times $hold_corner]]}]
   puts [format "port hold budgets from the %s mean, %.1f ps from the reference register" $hold_corner $hold_shift]
   set_input_delay {*}$outside -min $hold_shift \

@@ -48,8 +48,10 @@ proc input_check_arcs {} {
 }
 
 # the model's setup and hold values leave out the 5% derate of the paths inside the block, while the top derates
-# only its own cells and wires, so each value is written again from this session's derated paths
+# only its own cells and wires, so each value is written again from this session's derated paths; an input that
+# reaches no register check (a max delay alone) keeps the model's value
 set arcs [input_check_arcs]
+set kept {}
 set channel [open $out/${level}_$corner.lib]
 set lines [split [read $channel] "\n"]
 close $channel
@@ -66,21 +68,22 @@ foreach line $lines {
   } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> type]} {
   } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
   } elseif {$type ne "" && [regexp {^(\s*)values\("[-0-9.eE+]+"\);} $line -> indent]} {
-    if {![dict exists $arcs $pin,$type,$edge]} {
-      error "views: no derated $type path from $pin ($edge)"
+    if {[dict exists $arcs $pin,$type,$edge]} {
+      set line [format {%svalues("%.5f");} $indent [dict get $arcs $pin,$type,$edge]]
+      incr rewritten
+    } else {
+      lappend kept "$pin $type $edge"
     }
-    set line [format {%svalues("%.5f");} $indent [dict get $arcs $pin,$type,$edge]]
-    incr rewritten
   }
   lappend model $line
 }
-if {$rewritten != 2 * [llength [regexp -all -inline {timing_type : (?:setup|hold)_rising;} [join $lines "\n"]]]} {
-  error "views: $rewritten check values rewritten, expected two per setup and hold arc"
+if {$rewritten + [llength $kept] != 2 * [llength [regexp -all -inline {timing_type : (?:setup|hold)_rising;} [join $lines "\n"]]]} {
+  error "views: [expr {$rewritten + [llength $kept]}] check values read, expected two per setup and hold arc"
 }
 set channel [open $out/${level}_$corner.lib w]
 puts -nonewline $channel [join $model "\n"]
 close $channel
-puts "views: $rewritten setup and hold values taken from derated paths"
+puts "views: $rewritten setup and hold values taken from derated paths, [llength $kept] kept: [join $kept {, }]"
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
