@@ -88,3 +88,8 @@ area without fill and taps.
 | 42 | nolina_vrs | sign-off OPEN, only ir (tool); top clocks +0.7 ps SS, -1.6 ps FF from the lanes' middle | 19.6 | 0 | | 9.5 | | 0 | 2423.0 | release_42.rst |
 | 42 | nolina_vrs | ECO (no hot spot, 6 hold buffers): sign-off OPEN, only ir (tool); flat issue path -1.7 ps SS, wakeup clocks 18.9 ps apart | 19.6 | 0 | | 10.0 | | 0 | 2423.5 | release_42.rst |
 | 43 | nolina_vrs | working build at 369ec80 on run 40's lane after its ECO, from the clock tree: the same netlists as run 42's top, before and after its ECO | 19.6 | 0 | | 9.5 | 0 | 0 | 2423.0 | top_clock_balance.rst |
+| 44 | nolina_vrs | working build at 864d0bc (lane views with derated check values) on run 40's lane after its ECO: global_route repaired | -4.3 | -8.1 | 24.9 | 10.0 | | | | lane_view_derate.rst |
+| 44 | nolina_vrs | layout stage, extracted before its repair round; the round's 68 hold buffers left the incremental global route congested (GRT-0116), stopped | -12.2 | -37.3 | -2.5 | -7.6 | | | | lane_view_derate.rst |
+| 45 | nolina_vrs | working build at 83f01ea (input hold budgets of the flow from the FF mean): global_route repaired | 7.6 | 0 | 21.3 | 8.9 | 0 | | | lane_view_derate.rst |
+| 45 | nolina_vrs | layout stage after its repair round | 12.3 | 0 | 18.3 | 9.5 | | | | lane_view_derate.rst |
+| 45 | nolina_vrs | sign-off OPEN, only ir (tool); flat timing passes (setup +17.7 ps SS, hold +9.5 ps FF, wakeup clocks 23.0 ps apart) | 9.5 | 0 | 7.9 | 6.1 | | 0 | 2376.1 | lane_view_derate.rst |
