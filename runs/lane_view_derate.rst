@@ -107,5 +107,7 @@ Results
 
 In run 45's top sign-off the worst setup is the output ``dsp_rfbusy[22]`` (+9.5 ps, registers +19.7 ps), and the
 worst hold the input ``msk_data[7]`` at FF (+6.1 ps). The bus inputs into the lanes pass through one port buffer each
-and no longer bind at SS. Not checked in these runs: the top's ECO stage and the project's other checks, which the
-release run covers.
+and no longer bind at SS. The top's ECO stage on run 45 found no hot spot and added 3 cells. Its sign-off was OPEN
+on the 'tool:' IR row alone (setup +9.6 ps at SS, hold +5.6 ps at FF, cell area 2,376.3 um2), and flat timing after
+it passed (setup +17.6 ps at SS, hold +9.6 ps at FF, wakeup clocks 22.3 ps apart at SS and 5.3 ps at FF). The
+project's other checks were not run on these builds.

@@ -93,3 +93,4 @@ area without fill and taps.
 | 45 | nolina_vrs | working build at 83f01ea (input hold budgets of the flow from the FF mean): global_route repaired | 7.6 | 0 | 21.3 | 8.9 | 0 | | | lane_view_derate.rst |
 | 45 | nolina_vrs | layout stage after its repair round | 12.3 | 0 | 18.3 | 9.5 | | | | lane_view_derate.rst |
 | 45 | nolina_vrs | sign-off OPEN, only ir (tool); flat timing passes (setup +17.7 ps SS, hold +9.5 ps FF, wakeup clocks 23.0 ps apart) | 9.5 | 0 | 7.9 | 6.1 | | 0 | 2376.1 | lane_view_derate.rst |
+| 45 | nolina_vrs | ECO (no hot spot, 3 cells added): sign-off OPEN, only ir (tool); flat timing after it passes (setup +17.6 ps SS, hold +9.6 ps FF, wakeup clocks 22.3 ps apart) | 9.6 | 0 | | 5.6 | | 0 | 2376.3 | lane_view_derate.rst |
