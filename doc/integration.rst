@@ -179,7 +179,7 @@ each instance in their place. Both macro views are typical only (0.7 V, 25 C) an
      - the same
 
 Every power and IR figure rests on these macro figures and is an estimate. The macros' share of the block's
-86.2 mW is 40.0 mW by the specification.
+88.1 mW is 40.0 mW by the specification.
 
 .. list-table::
    :header-rows: 1
@@ -188,18 +188,18 @@ Every power and IR figure rests on these macro figures and is an estimate. The m
      - Value
      - Run
    * - power in the virus window
-     - lane 19.95 mW (macros 10.83 mW with their leakage and pin switching), block 86.2 mW
-     - lane and top sign-off, runs 19 and 24
+     - lane 19.91 mW (macros 10.83 mW with their leakage and pin switching), block 88.1 mW
+     - lane and top sign-off, release run 47
    * - lane drop, alone
-     - 0.696% (4.87 mV)
-     - lane sign-off after its ECO, runs 19 and 24
+     - 0.677% (4.74 mV) before its ECO, 0.447% (3.13 mV) after it
+     - lane sign-off before and after its ECO, release run 47
    * - top drop, sign-off
-     - 2.23% on VDD and 2.16% on VSS at the lanes' single terminals (the sign-off command's model), and 0.89% and
-       0.82% in the top's own cells
-     - top sign-off, runs 19 and 24
+     - 2.19% on VDD and 2.28% on VSS at the lanes' single terminals (the sign-off command's model), and 1.03% and
+       0.84% in the top's own cells
+     - top sign-off, release run 47
    * - whole block, lanes' grids in place
-     - 1.13% on VDD and 1.34% on VSS, and 0.96% and 0.97% in the top's own cells
-     - ``make ir-context``, runs 19 and 24
+     - 1.07% on VDD and 1.43% on VSS, and 0.96% and 1.14% in the top's own cells
+     - ``make ir-context``, release run 47
 
 The sign-off command feeds each hardened lane's whole current at one terminal in the lane's middle, so its top figure
 is that node's spreading drop. ``make ir-context`` puts the lanes' grids and cells in place and stands in for it.
@@ -210,8 +210,8 @@ Clocks and resets
 ``clk`` enters on the strip's north edge above the spine and feeds a trunk to the four lanes' clock pins, balanced so
 that the top's own registers are clocked where the lanes' registers are. ``reg_clk`` is asynchronous to ``clk`` and
 reaches only the register port's front end. The insertion delays below are from ``make clock-report`` on the routed
-levels of release run 42, and from the lane's views, at the mean register unless stated.
-The top's registers sit 0.7 ps after the middle of the lanes' earliest and latest register at SS and 1.6 ps before it
+levels of release run 47, and from the lane's views, at the mean register unless stated.
+The top's registers sit 7.6 ps after the middle of the lanes' earliest and latest register at SS and 0.3 ps after it
 at FF.
 
 .. list-table::
@@ -221,14 +221,14 @@ at FF.
      - SS
      - FF
    * - the lanes' clock pins, through the top's trunk
-     - 203.1 to 211.8 ps (8.7 ps apart)
-     - 129.0 to 130.7 ps (1.7 ps apart)
+     - 211.3 to 216.2 ps (4.9 ps apart)
+     - 135.0 to 142.7 ps (7.6 ps apart)
    * - the lanes' registers, from a lane's clock pin (lane timing model, earliest to latest)
      - 190.0 to 236.8 ps
      - 115.0 to 144.4 ps
    * - the top's own registers, from the top's port
-     - 421.4 ps (latest 466.8, skew 84.8)
-     - 258.1 ps (latest 302.0, skew 68.2)
+     - 434.4 ps (latest 479.2, skew 71.8)
+     - 268.8 ps (latest 313.4, skew 66.0)
    * - the lane's registers, lane alone with ``BUFx2_ASAP7_75t_L`` on ``clk``
      - 227.6 ps (latest 256.4, skew 40.9)
      - 137.5 ps (latest 150.3, skew 21.7)

@@ -94,3 +94,10 @@ area without fill and taps.
 | 45 | nolina_vrs | layout stage after its repair round | 12.3 | 0 | 18.3 | 9.5 | | | | lane_view_derate.rst |
 | 45 | nolina_vrs | sign-off OPEN, only ir (tool); flat timing passes (setup +17.7 ps SS, hold +9.5 ps FF, wakeup clocks 23.0 ps apart) | 9.5 | 0 | 7.9 | 6.1 | | 0 | 2376.1 | lane_view_derate.rst |
 | 45 | nolina_vrs | ECO (no hot spot, 3 cells added): sign-off OPEN, only ir (tool); flat timing after it passes (setup +17.6 ps SS, hold +9.6 ps FF, wakeup clocks 22.3 ps apart) | 9.6 | 0 | | 5.6 | | 0 | 2376.3 | lane_view_derate.rst |
+| 46 | nolina_lane | release (clean checkout of 45c880a, 8 threads): sign-off PASS, 29 checks; the ECO's sign-off PASS, 30 checks | | | | | | | | |
+| 46 | nolina_vrs | global_route repaired, equal to run 45; sign-off OPEN, only ir (tool); the machine was replaced during the top's ECO stage, so its build and the rest of its steps were lost unread | 7.6 | 0 | 21.3 | 8.9 | 0 | | | release_47.rst |
+| 47 | nolina_lane | release (clean checkout of b32f65b, 8 threads): sign-off PASS, 29 checks; equal to run 42 | 31.4 | 0 | | 9.5 | 0 | 0 | 2303.0 | release_47.rst |
+| 47 | nolina_lane | ECO (3 hot spots, 9 clock cells moved, 3 strap pairs, IR 0.447%): sign-off PASS, 30 checks | 25.8 | 0 | | 9.6 | | 0 | 2303.9 | release_47.rst |
+| 47 | nolina_vrs | global_route repaired | 7.6 | 0 | 21.3 | 8.9 | 0 | | | release_47.rst |
+| 47 | nolina_vrs | sign-off OPEN, only ir (tool); top clocks +7.6 ps SS, +0.3 ps FF from the lanes' middle | 9.5 | 0 | 7.9 | 6.1 | | 0 | 2376.1 | release_47.rst |
+| 47 | nolina_vrs | ECO (no hot spot, 3 cells added, 1 resized): sign-off OPEN, only ir (tool); flat timing passes (setup +17.6 ps SS, hold +9.6 ps FF, wakeup clocks 22.3 ps apart) | 9.6 | 0 | 7.9 | 5.6 | | 0 | 2376.3 | release_47.rst |
