@@ -95,7 +95,33 @@ IR
 
 The sign-off command still feeds each lane's whole current at one terminal in its middle: 2.19% on VDD at
 ``u_lane1`` and 2.28% on VSS at ``u_lane3``, as in runs 41 and 42. The 'tool:' rows stay, and ``make ir-context``
-stands in. The IR maps in ``doc/images`` are this run's.
+stands in. The IR maps in ``doc/images`` are this run's (``make ir-maps``), with these worst points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - VDD before the ECO
+     - VDD after
+     - VSS before the ECO
+     - VSS after
+   * - lane alone
+     - 4.74 mV (0.677%), ``clkbuf_macro_1``
+     - 3.03 mV (0.433%)
+     - 3.49 mV (0.499%), ``clkbuf_macro_7``
+     - 3.13 mV (0.447%)
+   * - top, the command's model (tool)
+     - 15.36 mV at ``u_lane1``
+     - 15.36 mV
+     - 15.97 mV at ``u_lane3``
+     - 15.97 mV
+   * - top with the lanes' grids in place
+     - 
+     - 7.45 mV (1.065%)
+     - 
+     - 10.03 mV (1.433%)
+
+The context map is drawn after both ECOs only.
 
 Records
 -------
