@@ -204,3 +204,4 @@ include flow/checks.mk
 include flow/eco.mk
 include flow/layer_rc.mk
 include flow/handoff.mk
+include flow/power.mk

@@ -12,7 +12,7 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # the tree builder puts macros on a tree of their own and clocks them far from the flops, so their clock pins
 # are taken off before the tree is built and put back at the depth of the register leaves afterwards
@@ -33,9 +33,28 @@ proc detach_clock_pins {masters} {
   return $detached
 }
 
-# each macro gets a buffer of its own beside the nearest leaf buffer, fed by that leaf's input net, because
-# two 25 fF clock pins on a register leaf would slow every flop on it
-proc hang_on_leaves {detached report} {
+# the clock net a number of buffer levels above a leaf buffer's input
+proc net_above {leaf levels} {
+  set net [[$leaf findITerm A] getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "no buffer $levels levels above [$leaf getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# each macro gets a buffer of its own, fed from the tree at the nearest leaf buffer, because two 25 fF clock pins on
+# a register leaf would slow every flop on it; a level above the leaf's input clocks the macro earlier than the
+# registers that write it, and its buffer then goes beside the macro's clock pins
+proc hang_on_leaves {detached report {levels 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves {}
@@ -72,9 +91,13 @@ proc hang_on_leaves {detached report} {
         set best_distance $distance
       }
     }
-    set feed [[$best findITerm A] getNet]
+    set feed [net_above $best $levels]
     set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
-    $buffer setLocation {*}[$best getLocation]
+    if {$levels > 0} {
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    } else {
+      $buffer setLocation {*}[$best getLocation]
+    }
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clk_macro_$index]
     $net setSigType CLOCK
@@ -83,7 +106,7 @@ proc hang_on_leaves {detached report} {
     foreach iterm $pins {
       $iterm connect $net
     }
-    puts $report [format "%s beside %s on %s, %.1f um away" [$inst getName] [$best getName] [$feed getName] \
+    puts $report [format "%s near %s on %s, %.1f um away" [$inst getName] [$best getName] [$feed getName] \
       [expr {double($best_distance) / $dbu}]]
     incr index
   }

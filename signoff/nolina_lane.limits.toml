@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"        # 100 x 90 um, the outline at 54% utilization set at RTL freeze
 max = 9000
+
+[[goal]]
+figure = "power_mw"            # virus window, 5% below release 1.0's 19.9 mW
+max = 18.9

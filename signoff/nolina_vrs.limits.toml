@@ -96,3 +96,7 @@ max = 55555
 [[goal]]
 figure = "die_area_um2"        # the L of 430.06 x 182.25 um set at RTL freeze, and a row of port buffers south of the lanes
 max = 80000
+
+[[goal]]
+figure = "power_mw"            # virus window with the lanes, 5% below release 1.0's 88.1 mW
+max = 83.6
