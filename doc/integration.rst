@@ -59,9 +59,11 @@ path that the input starts (the setup time of ``isc_group[1]`` falling is 222.0 
 without). Its delay arcs carry no derate, because the chip derates them as cell delays. The operand and mask macros have typical timing views only, so every path through them is
 an estimate and carries a 10% derate.
 
-The top's abstract is the rectangle of its die. Its obstructions cover the notch on every layer, although the top
-places and routes nothing there, so a chip floorplan that puts the register file in the notch must cut the notch out
-of the abstract first.
+The top's abstract is an L. Its obstructions cover the long leg and the short leg on every layer and leave the
+notch free, so the register file can be placed and routed there. The kit's technology LEF has no OVERLAP layer, so
+the abstract's SIZE stays the bounding box of 430.056 x 185.49 um. The chip's floorplan must therefore let the
+register file stand inside that box, in the notch, rather than treat the box as taken. `make handoff` checks the
+built abstract for this.
 
 Placement in the core
 ---------------------

@@ -8,7 +8,23 @@ handoff_views = build/$(1)/eco/$(1).lef build/$(1)/eco/views/$(1).v \
   $(foreach mode,$(HANDOFF_MODES),build/$(1)/eco/views/$(1)_$(mode).sdc)
 HANDOFF_FILES := $(call handoff_views,nolina_lane) $(call handoff_views,nolina_vrs)
 
-.PHONY: handoff handoff-sdc
+.PHONY: handoff handoff-sdc check-abstract test-abstract
+
+# the top's abstract leaves the register file's notch free, and the check fails on the box-shaped abstract of
+# release 1.0
+ABSTRACT_CHECK = tclsh scripts/check_abstract.tcl
+check-abstract:
+	@$(ABSTRACT_CHECK) build/nolina_vrs/eco/nolina_vrs.lef build/nolina_vrs/eco/check_abstract.txt
+
+test-abstract:
+	@mkdir -p build/nolina_vrs
+	@if $(ABSTRACT_CHECK) tests/cases/abstract_box.lef build/nolina_vrs/test_abstract_box.txt > /dev/null; then \
+	  echo "FAIL tests/cases/abstract_box.lef: the abstract check passes a box over the notch"; exit 1; \
+	else \
+	  grep -q '^FAIL notch' build/nolina_vrs/test_abstract_box.txt \
+	    || { echo "FAIL tests/cases/abstract_box.lef: the check failed for another reason"; exit 1; }; \
+	  echo "PASS tests/cases/abstract_box.lef: finds what it must"; \
+	fi
 
 handoff-sdc:
 	@for mode in $(HANDOFF_MODES); do \
@@ -19,7 +35,7 @@ handoff-sdc:
 	done
 
 # the top's GDS holds the lanes' layout, so the lane's own GDS is not handed off
-handoff:
+handoff: check-abstract test-abstract
 	@$(MAKE) --no-print-directory LEVEL=nolina_lane handoff-sdc
 	@$(MAKE) --no-print-directory LEVEL=nolina_vrs handoff-sdc
 	@rm -rf $(HANDOFF_DIR)

@@ -87,6 +87,34 @@ puts "views: $rewritten setup and hold values taken from derated paths, [llength
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
+
+  # an L-shaped block obstructs its two legs alone, so that the register file can stand in the notch; the kit's
+  # technology LEF has no OVERLAP layer, so the macro's SIZE stays the bounding box
+  if {[info exists notch]} {
+    lassign $notch notch_x1 notch_y1
+    set channel [open $out/$level.lef]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set rewritten {}
+    set split 0
+    foreach line $lines {
+      if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]
+          && $x1 < $notch_x1 && $x2 > $notch_x1 && $y1 < $notch_y1 && $y2 > $notch_y1} {
+        lappend rewritten [format "%sRECT %s %s %s %.3f ;" $indent $x1 $y1 $x2 $notch_y1]
+        lappend rewritten [format "%sRECT %s %.3f %.3f %s ;" $indent $x1 $notch_y1 $notch_x1 $y2]
+        incr split
+      } else {
+        lappend rewritten $line
+      }
+    }
+    if {$split == 0} {
+      error "views: no obstruction of $level.lef spans the notch's corner"
+    }
+    set channel [open $out/$level.lef w]
+    puts -nonewline $channel [join $rewritten "\n"]
+    close $channel
+    puts "views: $split obstructions cut to the L"
+  }
   write_verilog $out/views/$level.v
   file copy -force constraints/$level.sdc $out/views/$level.sdc
 }
