@@ -5,36 +5,36 @@ nolina_lane,bench_lane_capture_bits,256
 nolina_lane,bench_lmul2_issue_cycles,8
 nolina_lane,bench_virus_end_ns,3050.22
 nolina_lane,bench_virus_start_ns,2054.98
-nolina_lane,cell_area_um2,2335.05
+nolina_lane,cell_area_um2,2164.71
 nolina_lane,core_area_um2,8581.42
 nolina_lane,die_area_um2,9000
 nolina_lane,excepted_endpoints,0
 nolina_lane,exceptions,2
-nolina_lane,hold_slack_ns,0.004492
+nolina_lane,hold_slack_ns,0.008228
 nolina_lane,period_ns,1.111
-nolina_lane,power_mw,19.9157
-nolina_lane,setup_slack_ns,0.041113
+nolina_lane,power_mw,18.6106
+nolina_lane,setup_slack_ns,0.038129
 nolina_lane,synth_cells,15368
 nolina_lane,timed_endpoints,11860
-nolina_lane,wire_length_um,134712
+nolina_lane,wire_length_um,128664
 nolina_lane_eco,bench_chain_latency_cycles,4
 nolina_lane_eco,bench_cycles,2786
 nolina_lane_eco,bench_lane_capture_bits,256
 nolina_lane_eco,bench_lmul2_issue_cycles,8
 nolina_lane_eco,bench_virus_end_ns,3050.22
 nolina_lane_eco,bench_virus_start_ns,2054.98
-nolina_lane_eco,cell_area_um2,2345.13
+nolina_lane_eco,cell_area_um2,2165.58
 nolina_lane_eco,core_area_um2,8581.42
 nolina_lane_eco,die_area_um2,9000
 nolina_lane_eco,excepted_endpoints,0
 nolina_lane_eco,exceptions,2
-nolina_lane_eco,hold_slack_ns,0.006792
+nolina_lane_eco,hold_slack_ns,0.00891
 nolina_lane_eco,period_ns,1.111
-nolina_lane_eco,power_mw,19.9539
-nolina_lane_eco,setup_slack_ns,0.030543
+nolina_lane_eco,power_mw,18.6122
+nolina_lane_eco,setup_slack_ns,0.036111
 nolina_lane_eco,synth_cells,15368
 nolina_lane_eco,timed_endpoints,11860
-nolina_lane_eco,wire_length_um,135198
+nolina_lane_eco,wire_length_um,128710
 nolina_vrs,bench_chain_latency_cycles,4
 nolina_vrs,bench_cycles,2786
 nolina_vrs,bench_lane_capture_bits,256
