@@ -12,7 +12,7 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # the tree builder puts macros on a tree of their own and clocks them far from the flops, so their clock pins
 # are taken off before the tree is built and put back at the depth of the register leaves afterwards

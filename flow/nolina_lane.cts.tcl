@@ -4,7 +4,7 @@ set detached [detach_clock_pins $macro_masters]
 # the tree builder's own choice clustered 8 registers on a BUFx8 or BUFx12 and balanced with 225 dummy loads, 2.8 mW
 # in the virus window on the flow's estimate; clusters of up to 20 within 40 um on BUFx4 and BUFx8 bring it to 1.6 mW
 # at the same latency and skew
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 

@@ -11,12 +11,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 set detached [detach_clock_pins fakeregfile_64x64]
 
-# the buffers of the lane's tree, without dummy loads; clusters of 20 as in the lane cost the top's tree 26 ps of
-# setup and 24 ps of hold on placement estimates, and clusters of 12 keep the stock tree's slack at two thirds of
-# its clock power
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 -repair_clock_nets \
-  -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 hang_on_leaves $detached $report
 
 # one buffer at the port drives both the trees and the trunk, so that a balancing buffer on one side leaves the
