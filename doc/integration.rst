@@ -181,7 +181,7 @@ each instance in their place. Both macro views are typical only (0.7 V, 25 C) an
      - the same
 
 Every power and IR figure rests on these macro figures and is an estimate. The macros' share of the block's
-88.1 mW is 40.0 mW by the specification.
+82.75 mW is 40.0 mW by the specification.
 
 .. list-table::
    :header-rows: 1
@@ -190,18 +190,17 @@ Every power and IR figure rests on these macro figures and is an estimate. The m
      - Value
      - Run
    * - power in the virus window
-     - lane 19.91 mW (macros 10.83 mW with their leakage and pin switching), block 88.1 mW
-     - lane and top sign-off, release run 47
+     - lane 18.61 mW (macros 10.82 mW with their leakage and pin switching), block 82.75 mW
+     - lane sign-off of run 50 and top sign-off of run 51
    * - lane drop, alone
-     - 0.677% (4.74 mV) before its ECO, 0.447% (3.13 mV) after it
-     - lane sign-off before and after its ECO, release run 47
+     - 0.54% (3.76 mV) before its ECO, 0.44% (3.05 mV) after it
+     - lane sign-off before and after its ECO, run 50
    * - top drop, sign-off
-     - 2.19% on VDD and 2.28% on VSS at the lanes' single terminals (the sign-off command's model), and 1.03% and
-       0.84% in the top's own cells
-     - top sign-off, release run 47
+     - 2.05% on VDD and 2.14% on VSS at the lanes' single terminals (the sign-off command's model)
+     - top sign-off, run 51
    * - whole block, lanes' grids in place
-     - 1.07% on VDD and 1.43% on VSS, and 0.96% and 1.14% in the top's own cells
-     - ``make ir-context``, release run 47
+     - 1.02% on VDD and 1.31% on VSS, and 0.97% and 1.08% in the top's own cells
+     - ``make ir-context``, run 51
 
 The sign-off command feeds each hardened lane's whole current at one terminal in the lane's middle, so its top figure
 is that node's spreading drop. ``make ir-context`` puts the lanes' grids and cells in place and stands in for it.
@@ -212,7 +211,7 @@ Clocks and resets
 ``clk`` enters on the strip's north edge above the spine and feeds a trunk to the four lanes' clock pins, balanced so
 that the top's own registers are clocked where the lanes' registers are. ``reg_clk`` is asynchronous to ``clk`` and
 reaches only the register port's front end. The insertion delays below are from ``make clock-report`` on the routed
-levels of release run 47, and from the lane's views, at the mean register unless stated.
+levels of release run 47 (release 1.0), and from the lane's views, at the mean register unless stated.
 The top's registers sit 7.6 ps after the middle of the lanes' earliest and latest register at SS and 0.3 ps after it
 at FF.
 

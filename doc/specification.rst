@@ -316,10 +316,11 @@ clock pin drives the roots of the register tree and of the clock gates' trees, s
 input. The macros' clock pins are hung on the register tree after the tree is built, each on a BUFx12 of its own
 fed one level above the nearest register leaf. The macros are thus clocked about 15 ps ahead of the write request
 registers, which meet the macros' 50 ps hold window with their own clock-to-output delay instead of two or three hold
-buffers on every data, mask and address bit. Both trees are built without dummy loads, on BUFx4 and BUFx8 under a
-BUFx12 root, with register clusters of at most 20 (lane) and 12 (top) within 40 um. The tree builder's own choice
-clustered about 8 registers on a BUFx8 or BUFx12 and balanced the levels with dummy loads, which drew more than a
-quarter of the lane's logic and clock power in the virus window. ``reg_clk`` has its own small tree in the short leg.
+buffers on every data, mask and address bit. The lane's tree is built without dummy loads, on BUFx4 and BUFx8 under a
+BUFx12 root, with register clusters of at most 20 within 40 um. The tree builder's own choice clustered about 8
+registers on a BUFx8 or BUFx12 and balanced the levels with dummy loads, which drew more than a quarter of the lane's
+logic and clock power in the virus window. The top keeps the tree builder's own choice, since smaller clusters
+without dummy loads put thousands of hold buffers on its inputs. ``reg_clk`` has its own small tree in the short leg.
 
 Sizes and margins
 -----------------

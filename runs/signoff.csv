@@ -41,35 +41,35 @@ nolina_vrs,bench_lane_capture_bits,256
 nolina_vrs,bench_lmul2_issue_cycles,8
 nolina_vrs,bench_virus_end_ns,3050.22
 nolina_vrs,bench_virus_start_ns,2054.98
-nolina_vrs,cell_area_um2,2376.09
+nolina_vrs,cell_area_um2,2368.14
 nolina_vrs,core_area_um2,79771.1
 nolina_vrs,die_area_um2,79771.1
 nolina_vrs,excepted_endpoints,468
 nolina_vrs,exceptions,8
-nolina_vrs,hold_slack_ns,0.006102
+nolina_vrs,hold_slack_ns,0.000272
 nolina_vrs,max_delays_ns,1.111
 nolina_vrs,period_ns,1.111
-nolina_vrs,power_mw,88.0751
-nolina_vrs,setup_slack_ns,0.009541
+nolina_vrs,power_mw,82.7502
+nolina_vrs,setup_slack_ns,-0.002861
 nolina_vrs,synth_cells,12381
 nolina_vrs,timed_endpoints,14328
-nolina_vrs,wire_length_um,264309
+nolina_vrs,wire_length_um,263471
 nolina_vrs_eco,bench_chain_latency_cycles,4
 nolina_vrs_eco,bench_cycles,2786
 nolina_vrs_eco,bench_lane_capture_bits,256
 nolina_vrs_eco,bench_lmul2_issue_cycles,8
 nolina_vrs_eco,bench_virus_end_ns,3050.22
 nolina_vrs_eco,bench_virus_start_ns,2054.98
-nolina_vrs_eco,cell_area_um2,2376.32
+nolina_vrs_eco,cell_area_um2,2368.87
 nolina_vrs_eco,core_area_um2,79771.1
 nolina_vrs_eco,die_area_um2,79771.1
 nolina_vrs_eco,excepted_endpoints,468
 nolina_vrs_eco,exceptions,8
-nolina_vrs_eco,hold_slack_ns,0.00563
+nolina_vrs_eco,hold_slack_ns,0.000304
 nolina_vrs_eco,max_delays_ns,1.111
 nolina_vrs_eco,period_ns,1.111
-nolina_vrs_eco,power_mw,88.075
-nolina_vrs_eco,setup_slack_ns,0.009632
+nolina_vrs_eco,power_mw,82.7488
+nolina_vrs_eco,setup_slack_ns,-0.002731
 nolina_vrs_eco,synth_cells,12381
 nolina_vrs_eco,timed_endpoints,14328
-nolina_vrs_eco,wire_length_um,264316
+nolina_vrs_eco,wire_length_um,263477

@@ -101,3 +101,12 @@ area without fill and taps.
 | 47 | nolina_vrs | global_route repaired | 7.6 | 0 | 21.3 | 8.9 | 0 | | | release_47.rst |
 | 47 | nolina_vrs | sign-off OPEN, only ir (tool); top clocks +7.6 ps SS, +0.3 ps FF from the lanes' middle | 9.5 | 0 | 7.9 | 6.1 | | 0 | 2376.1 | release_47.rst |
 | 47 | nolina_vrs | ECO (no hot spot, 3 cells added, 1 resized): sign-off OPEN, only ir (tool); flat timing passes (setup +17.6 ps SS, hold +9.6 ps FF, wakeup clocks 22.3 ps apart) | 9.6 | 0 | 7.9 | 5.6 | | 0 | 2376.3 | release_47.rst |
+| 48 | nolina_lane | rebuild of release 1.0 with the limits of release 1.1 (clean checkout of 19cb025, 8 threads): sign-off FAIL, goals only (power 19.91 mW, limit 18.9); the ECO's sign-off the same | 31.4 | 0 | | 9.5 | 0 | 0 | 2303.0 | power_recovery.rst |
+| 48 | nolina_vrs | sign-off FAIL: goals (power 88.08 mW, limit 83.6) and levels (the lane's goal); ir open (tool); stopped after it | 9.5 | 0 | | 6.1 | | 0 | 2376.1 | power_recovery.rst |
+| 49 | nolina_lane | working build (4 threads), global_route with the lane's new tree and macros a level up: power estimate 18.60 mW (19.90 on run 48's) | 40.8 | 0 | 27.5 | 10.0 | 0 | | | power_recovery.rst |
+| 49 | nolina_lane | trial: a clock gate on each operand's bypass data (RTL), global_route: estimate 18.47 mW, 1,806 hold buffers at the tree (1,330 without); left out | 39.9 | 0 | 26.5 | 10.0 | 0 | | | power_recovery.rst |
+| 50 | nolina_lane | release run of a0a0a5a (clean checkout, 8 threads): sign-off FAIL on record alone (runs/signoff.csv held release 1.0's figures); recorded (abcbfdd) and judged again on the same build: SIGNOFF PASS, 29 checks, power 18.61 mW | 38.1 | 0 | | 8.2 | 0 | 0 | 2164.7 | release_50.rst |
+| 50 | nolina_lane | ECO (hot spots cleared, IR 0.44%): recorded and judged again: SIGNOFF PASS, 30 checks, power 18.61 mW | 36.1 | 0 | | 8.9 | | 0 | 2165.6 | release_50.rst |
+| 50 | nolina_vrs | global_route with the top's tree in clusters of 12 without dummy loads: 2,418 hold buffers | -10.3 | -10.3 | 21.3 | 9.8 | 0 | | | power_recovery.rst |
+| 50 | nolina_vrs | sign-off FAIL: hold -6.1 ps FF (22 scan paths into the mask capture); ir open (tool); power 82.90 mW; the run was stopped after it | | | | -6.1 | | | | release_50.rst |
+| 51 | nolina_vrs | the top rebuilt from its clock tree on run 50's build with 936abba (stock tree, 8 threads): global_route repaired, 61 hold buffers | 9.1 | 0 | 20.7 | 10.0 | 0 | | | release_50.rst |
