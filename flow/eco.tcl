@@ -1,17 +1,15 @@
 source flow/load_corners.tcl
 source flow/repair.tcl
-open_routed_stage $out/final.odb
-set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-
 set eco_out $out/eco
 set signoff_out $::env(ECO_SIGNOFF)
 file mkdir $eco_out
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # sign-off parasitics
-read_extracted [lmap corner $corners {file join $signoff_out parasitics $corner.spef}]
+open_routed_stage $out/final.odb {read_extracted [lmap corner $corners {file join $signoff_out parasitics $corner.spef}]}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set report [open $eco_out/eco_report.txt w]
 fconfigure $report -buffering line

@@ -4,8 +4,7 @@ set eco_out $out/eco
 if {[info exists ::env(ECO_OUT)]} {
   set eco_out $::env(ECO_OUT)
 }
-open_routed_stage $eco_out/edited.odb
-set_propagated_clock [all_clocks]
+open_checkpoint $eco_out/edited.odb
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 set block [ord::get_db_block]
@@ -46,6 +45,8 @@ extract_like_signoff $eco_out/eco.spef
 foreach corner $corners {
   read_spef -corner $corner $eco_out/eco.spef
 }
+read_port_budgets
+set_propagated_clock [all_clocks]
 puts $report [join [timing_summary eco] \n]
 puts $report "eco slew violations [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
 close $report

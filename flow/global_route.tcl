@@ -1,8 +1,10 @@
 source flow/load_corners.tcl
-open_routed_stage $out/cts.odb
-
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+open_routed_stage $out/cts.odb {
+  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+  global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+  estimate_parasitics -global_routing
+}
 set_propagated_clock [all_clocks]
 
 proc reroute_moved {} {
@@ -11,8 +13,6 @@ proc reroute_moved {} {
   global_route -end_incremental -congestion_report_file $::out/congestion_repair.rpt
 }
 
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
-estimate_parasitics -global_routing
 set report [open $out/global_route_report.txt w]
 puts $report [join [timing_summary routed] \n]
 

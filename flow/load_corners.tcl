@@ -31,15 +31,31 @@ set corner [lindex $corners 0]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* ICGx*DC*}
 set hold_margin 10
 
-proc open_routed_stage {checkpoint} {
+# the port budgets count from the register nearest the mean clock arrival, which sign-off finds on extracted wires.
+# Chosen before any parasitics, it was 28 ps late at SS in the top (run 51), so the constraints are read first with
+# ideal clocks and no reference pin, and again with the reference once the stage's parasitics are in place. OpenSTA
+# can't replace a delay that has a reference pin, so the second reading is the last.
+proc open_checkpoint {checkpoint} {
   global platform level
   read_db $checkpoint
-  set ::clock_tree_built 1
-  read_sdc constraints/$level.sdc
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  set ::clock_tree_built 0
+  read_sdc constraints/$level.sdc
+}
+
+proc read_port_budgets {} {
+  global level
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.sdc
   set_dont_use [get_lib_cells $::dont_use]
+}
+
+proc open_routed_stage {checkpoint {parasitics {}}} {
+  open_checkpoint $checkpoint
+  uplevel #0 $parasitics
+  read_port_budgets
 }
 
 proc timing_summary {label} {

@@ -1,12 +1,10 @@
 source flow/load_corners.tcl
 source flow/repair.tcl
-open_routed_stage $out/routed.odb
-set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-
 set repair_out $out/repair
 file mkdir $repair_out
-read_extracted [list $repair_out/routed.spef $repair_out/routed.spef]
+open_routed_stage $out/routed.odb {read_extracted [list $repair_out/routed.spef $repair_out/routed.spef]}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 set report [open $repair_out/eco_report.txt w]
 fconfigure $report -buffering line
