@@ -110,3 +110,6 @@ area without fill and taps.
 | 50 | nolina_vrs | global_route with the top's tree in clusters of 12 without dummy loads: 2,418 hold buffers | -10.3 | -10.3 | 21.3 | 9.8 | 0 | | | power_recovery.rst |
 | 50 | nolina_vrs | sign-off FAIL: hold -6.1 ps FF (22 scan paths into the mask capture); ir open (tool); power 82.90 mW; the run was stopped after it | | | | -6.1 | | | | release_50.rst |
 | 51 | nolina_vrs | the top rebuilt from its clock tree on run 50's build with 936abba (stock tree, 8 threads): global_route repaired, 61 hold buffers | 9.1 | 0 | 20.7 | 10.0 | 0 | | | release_50.rst |
+| 52 | nolina_lane | release run of 56ed382 (clean checkout, 8 threads): SIGNOFF PASS, 29 checks, record compared (the lane of runs 50 again); stopped during the lane's ECO sign-off once the top's fix was found | 38.1 | 0 | | 8.2 | 0 | 0 | 2164.7 | top_port_reference.rst |
+| 53 | nolina_vrs | the top rebuilt from its clock tree with the port budgets read after the parasitics (53ec17e), on run 51's lanes: global_route repaired, 130 hold buffers | 25.9 | 0 | 18.2 | 10.0 | 0 | | | top_port_reference.rst |
+| 53 | nolina_vrs | the same, sign-off's timing groups: setup and hold pass, fail only on the stale pending row of the output setup | 19.4 | 0 | | 8.2 | | | | top_port_reference.rst |
