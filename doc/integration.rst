@@ -181,7 +181,7 @@ each instance in their place. Both macro views are typical only (0.7 V, 25 C) an
      - the same
 
 Every power and IR figure rests on these macro figures and is an estimate. The macros' share of the block's
-82.75 mW is 40.0 mW by the specification.
+82.89 mW is 40.0 mW by the specification.
 
 .. list-table::
    :header-rows: 1
@@ -190,17 +190,17 @@ Every power and IR figure rests on these macro figures and is an estimate. The m
      - Value
      - Run
    * - power in the virus window
-     - lane 18.61 mW (macros 10.82 mW with their leakage and pin switching), block 82.75 mW
-     - lane sign-off of run 50 and top sign-off of run 51
+     - lane 18.63 mW (macros 10.83 mW with their leakage and pin switching), block 82.89 mW
+     - lane and top sign-off, release run 54
    * - lane drop, alone
      - 0.54% (3.76 mV) before its ECO, 0.44% (3.05 mV) after it
-     - lane sign-off before and after its ECO, run 50
+     - lane sign-off before and after its ECO, release run 54
    * - top drop, sign-off
      - 2.05% on VDD and 2.14% on VSS at the lanes' single terminals (the sign-off command's model)
-     - top sign-off, run 51
+     - top sign-off, release run 54
    * - whole block, lanes' grids in place
-     - 1.02% on VDD and 1.31% on VSS, and 0.97% and 1.08% in the top's own cells
-     - ``make ir-context``, run 51
+     - 1.04% on VDD and 1.31% on VSS, and 1.04% and 1.10% in the top's own cells
+     - ``make ir-context``, release run 54
 
 The sign-off command feeds each hardened lane's whole current at one terminal in the lane's middle, so its top figure
 is that node's spreading drop. ``make ir-context`` puts the lanes' grids and cells in place and stands in for it.
@@ -211,8 +211,8 @@ Clocks and resets
 ``clk`` enters on the strip's north edge above the spine and feeds a trunk to the four lanes' clock pins, balanced so
 that the top's own registers are clocked where the lanes' registers are. ``reg_clk`` is asynchronous to ``clk`` and
 reaches only the register port's front end. The insertion delays below are from ``make clock-report`` on the routed
-levels of release run 47 (release 1.0), and from the lane's views, at the mean register unless stated.
-The top's registers sit 7.6 ps after the middle of the lanes' earliest and latest register at SS and 0.3 ps after it
+levels of release run 54 (release 1.1), and from the lane's views, at the mean register unless stated.
+The top's registers sit 9.4 ps after the middle of the lanes' earliest and latest register at SS and 5.7 ps before it
 at FF.
 
 .. list-table::
@@ -222,17 +222,17 @@ at FF.
      - SS
      - FF
    * - the lanes' clock pins, through the top's trunk
-     - 211.3 to 216.2 ps (4.9 ps apart)
-     - 135.0 to 142.7 ps (7.6 ps apart)
+     - 226.3 to 232.5 ps (6.2 ps apart)
+     - 141.9 to 148.0 ps (6.1 ps apart)
    * - the lanes' registers, from a lane's clock pin (lane timing model, earliest to latest)
-     - 190.0 to 236.8 ps
-     - 115.0 to 144.4 ps
+     - 182.5 to 229.7 ps
+     - 108.9 to 143.1 ps
    * - the top's own registers, from the top's port
-     - 434.4 ps (latest 479.2, skew 71.8)
-     - 268.8 ps (latest 313.4, skew 66.0)
+     - 444.1 ps (latest 482.8, skew 77.1)
+     - 264.0 ps (latest 302.1, skew 61.2)
    * - the lane's registers, lane alone with ``BUFx2_ASAP7_75t_L`` on ``clk``
-     - 227.6 ps (latest 256.4, skew 40.9)
-     - 137.5 ps (latest 150.3, skew 21.7)
+     - 229.6 ps (latest 248.9, skew 29.9)
+     - 138.2 ps (latest 154.0, skew 25.9)
 
 Both resets are asynchronous at the pins and synchronized inside. After ``rst_n`` rises, ``dsp_ready`` stays low for
 at least 4 cycles.

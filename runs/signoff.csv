@@ -5,71 +5,71 @@ nolina_lane,bench_lane_capture_bits,256
 nolina_lane,bench_lmul2_issue_cycles,8
 nolina_lane,bench_virus_end_ns,3050.22
 nolina_lane,bench_virus_start_ns,2054.98
-nolina_lane,cell_area_um2,2164.71
+nolina_lane,cell_area_um2,2166.41
 nolina_lane,core_area_um2,8581.42
 nolina_lane,die_area_um2,9000
 nolina_lane,excepted_endpoints,0
 nolina_lane,exceptions,2
-nolina_lane,hold_slack_ns,0.008228
+nolina_lane,hold_slack_ns,0.008799
 nolina_lane,period_ns,1.111
-nolina_lane,power_mw,18.6106
-nolina_lane,setup_slack_ns,0.038129
+nolina_lane,power_mw,18.6279
+nolina_lane,setup_slack_ns,0.028598
 nolina_lane,synth_cells,15368
 nolina_lane,timed_endpoints,11860
-nolina_lane,wire_length_um,128664
+nolina_lane,wire_length_um,128911
 nolina_lane_eco,bench_chain_latency_cycles,4
 nolina_lane_eco,bench_cycles,2786
 nolina_lane_eco,bench_lane_capture_bits,256
 nolina_lane_eco,bench_lmul2_issue_cycles,8
 nolina_lane_eco,bench_virus_end_ns,3050.22
 nolina_lane_eco,bench_virus_start_ns,2054.98
-nolina_lane_eco,cell_area_um2,2165.58
+nolina_lane_eco,cell_area_um2,2167.58
 nolina_lane_eco,core_area_um2,8581.42
 nolina_lane_eco,die_area_um2,9000
 nolina_lane_eco,excepted_endpoints,0
 nolina_lane_eco,exceptions,2
-nolina_lane_eco,hold_slack_ns,0.00891
+nolina_lane_eco,hold_slack_ns,0.008155
 nolina_lane_eco,period_ns,1.111
-nolina_lane_eco,power_mw,18.6122
-nolina_lane_eco,setup_slack_ns,0.036111
+nolina_lane_eco,power_mw,18.63
+nolina_lane_eco,setup_slack_ns,0.026687
 nolina_lane_eco,synth_cells,15368
 nolina_lane_eco,timed_endpoints,11860
-nolina_lane_eco,wire_length_um,128710
+nolina_lane_eco,wire_length_um,128940
 nolina_vrs,bench_chain_latency_cycles,4
 nolina_vrs,bench_cycles,2786
 nolina_vrs,bench_lane_capture_bits,256
 nolina_vrs,bench_lmul2_issue_cycles,8
 nolina_vrs,bench_virus_end_ns,3050.22
 nolina_vrs,bench_virus_start_ns,2054.98
-nolina_vrs,cell_area_um2,2368.14
+nolina_vrs,cell_area_um2,2377.79
 nolina_vrs,core_area_um2,79771.1
 nolina_vrs,die_area_um2,79771.1
 nolina_vrs,excepted_endpoints,468
 nolina_vrs,exceptions,8
-nolina_vrs,hold_slack_ns,0.000272
+nolina_vrs,hold_slack_ns,0.007111
 nolina_vrs,max_delays_ns,1.111
 nolina_vrs,period_ns,1.111
-nolina_vrs,power_mw,82.7502
-nolina_vrs,setup_slack_ns,-0.002861
+nolina_vrs,power_mw,82.8926
+nolina_vrs,setup_slack_ns,0.011883
 nolina_vrs,synth_cells,12381
 nolina_vrs,timed_endpoints,14328
-nolina_vrs,wire_length_um,263471
+nolina_vrs,wire_length_um,264246
 nolina_vrs_eco,bench_chain_latency_cycles,4
 nolina_vrs_eco,bench_cycles,2786
 nolina_vrs_eco,bench_lane_capture_bits,256
 nolina_vrs_eco,bench_lmul2_issue_cycles,8
 nolina_vrs_eco,bench_virus_end_ns,3050.22
 nolina_vrs_eco,bench_virus_start_ns,2054.98
-nolina_vrs_eco,cell_area_um2,2368.87
+nolina_vrs_eco,cell_area_um2,2380.9
 nolina_vrs_eco,core_area_um2,79771.1
 nolina_vrs_eco,die_area_um2,79771.1
 nolina_vrs_eco,excepted_endpoints,468
 nolina_vrs_eco,exceptions,8
-nolina_vrs_eco,hold_slack_ns,0.000304
+nolina_vrs_eco,hold_slack_ns,0.009738
 nolina_vrs_eco,max_delays_ns,1.111
 nolina_vrs_eco,period_ns,1.111
-nolina_vrs_eco,power_mw,82.7488
-nolina_vrs_eco,setup_slack_ns,-0.002731
+nolina_vrs_eco,power_mw,82.9025
+nolina_vrs_eco,setup_slack_ns,0.006214
 nolina_vrs_eco,synth_cells,12381
 nolina_vrs_eco,timed_endpoints,14328
-nolina_vrs_eco,wire_length_um,263477
+nolina_vrs_eco,wire_length_um,264293

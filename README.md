@@ -13,31 +13,30 @@ The lane partition, routed (cell outlines grey, macro obstructions blue, M6 supp
 
 ![Top layout: the four lanes in the long leg, the spine with the mask macros between lanes 1 and 2, the strip along the lanes' north edges and the short leg](doc/images/nolina_vrs.png)
 
-The top after its ECO stage (`make images` on run 51's build): the lanes
+The top after its ECO stage (`make images` on release run 54's build): the lanes
 as their abstracts, the two mask macros in blue, the 32 um strip outlined, the band of port buffers along the south
 edge, and the top's own cells shaded by the share of each 2 um bin that they cover (fill and taps aside, rows in light
-grey). The IR maps in `doc/images` are from runs 50 and 51 (`make ir-maps`): the lane before
+grey). The IR maps in `doc/images` are from release run 54 (`make ir-maps`): the lane before
 (`nolina_lane_before_eco_ir_*.png`) and after its ECO (`nolina_lane_ir_*.png`), the top with the lanes' abstracts
 before and after its ECO (`nolina_vrs_before_eco_ir_*.png`, `nolina_vrs_ir_*.png`), and the top with the lanes' grids
 and cells in place (`nolina_vrs_context_ir_*.png`).
 
 Release 1.1 takes 5% of the power out of release 1.0 at both levels, in the lane's clock tree and hold buffers
-(`runs/power_recovery.rst`). Its lane comes from release run 50, a clean `make signoff` of commit a0a0a5a at 8 threads,
-and its top from run 51, which rebuilt the top from its clock tree on run 50's build after commit 936abba gave the top
-its stock tree back (`runs/release_50.rst`). A clean `make signoff` of the final commit has not been run. Release 1.0
-is commit b32f65b, built by release run 47 (`runs/release_47.rst`). Neither release is signed off.
+(`runs/power_recovery.rst`), and times the port budgets in the flow against the reference register that sign-off
+uses (`runs/top_port_reference.rst`). It is commit 4a139e9, built by release run 54, a clean `make signoff` with an
+empty build folder at 8 threads (2 h 56 min, `runs/release_54.rst`). Release 1.0 is commit b32f65b, built by release
+run 47 (`runs/release_47.rst`). Neither release is signed off, since the top's IR figure is open.
 
-| Level or check | Release 1.0, run 47 | Release 1.1, runs 50 and 51 |
+| Level or check | Release 1.0, run 47 | Release 1.1, run 54 |
 |---|---|---|
-| nolina_lane | SIGNOFF PASS, 29 checks: setup +31.4 ps SS, hold +9.5 ps FF, 19.91 mW | SIGNOFF PASS, 29 checks: setup +38.1 ps SS, hold +8.2 ps FF, 18.61 mW |
-| nolina_lane_eco | SIGNOFF PASS, 30 checks: IR 0.447%, setup +25.8 ps, hold +9.6 ps | SIGNOFF PASS, 30 checks: IR 0.44%, setup +36.1 ps, hold +8.9 ps, 18.61 mW |
-| nolina_vrs | SIGNOFF OPEN, only ir open (tool): setup +9.5 ps SS, hold +6.1 ps FF, 88.1 mW | SIGNOFF FAIL on slack: setup -2.9 ps SS on the output `dsp_rfbusy[25]`, hold +0.3 ps FF; ir open (tool); 82.75 mW |
-| nolina_vrs_eco | SIGNOFF OPEN, only ir open (tool): setup +9.6 ps SS, hold +5.6 ps FF | SIGNOFF FAIL on slack: setup -2.7 ps SS on `dsp_rfbusy[25]`, hold +0.3 ps FF, no hot spot, 10 cells added; ir open (tool); 82.75 mW |
+| nolina_lane | SIGNOFF PASS, 29 checks: setup +31.4 ps SS, hold +9.5 ps FF, 19.91 mW | SIGNOFF PASS, 29 checks: setup +28.6 ps SS, hold +8.8 ps FF, 18.63 mW |
+| nolina_lane_eco | SIGNOFF PASS, 30 checks: IR 0.447%, setup +25.8 ps, hold +9.6 ps | SIGNOFF PASS, 30 checks: IR 0.436%, setup +26.7 ps, hold +8.2 ps, 18.63 mW |
+| nolina_vrs | SIGNOFF OPEN, only ir open (tool): setup +9.5 ps SS, hold +6.1 ps FF, 88.1 mW | SIGNOFF OPEN, only ir open (tool), 30 checks pass: setup +11.9 ps SS, hold +7.1 ps FF, 82.89 mW |
+| nolina_vrs_eco | SIGNOFF OPEN, only ir open (tool): setup +9.6 ps SS, hold +5.6 ps FF | SIGNOFF OPEN, only ir open (tool), 31 checks pass: setup +6.2 ps SS, hold +9.7 ps FF, no hot spot, 45 cells added or resized, 82.90 mW |
 | project checks | pass | pass: lane hot-spot cases, floorplan targets and clocks of both levels, scan, reset and BIST of both levels after their ECOs, flat timing, IR in context, IR maps, the top's abstract (`make handoff`) |
 
-The lane's sign-off in run 50 failed on `record` alone, since `runs/signoff.csv` still held release 1.0's figures; the
-figures were recorded from run 50's build and both lane configurations judged again on it. The tops were run with
-`--record` on run 51's build, so their `record` check is not compared.
+`runs/signoff.csv` holds the figures of run 54, recorded with `--record` on its build after the run, whose own
+`record` checks had passed against the figures of runs 50 and 51.
 
 The command feeds each lane's whole current at one terminal in the lane's middle, so the top's IR figure is that
 node's spreading drop, listed in `signoff/pending` with a 'tool:' reason; `make ir-context`, which puts the lanes'
@@ -47,35 +46,35 @@ grids and cells in place, stands in for it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane instances (planned) | about 19,000 | 15,368 after synthesis, 16,828 routed (fill and taps aside) | run 50 |
-| Top instances of its own (planned) | about 14,000 | 12,381 after synthesis, 18,621 routed, 2,208 of them port buffers in the band | run 51 |
-| Lane setup at SS, routed, 5% OCV | slack at least 0 | +38.1 ps | lane sign-off, run 50 |
-| Lane hold | at least 0 | +8.2 ps (FF) | lane sign-off, run 50 |
-| Lane after the ECO | SIGNOFF PASS | PASS, 30 checks: setup +36.1 ps SS, hold +8.9 ps FF, IR 0.44% | lane ECO sign-off, run 50 |
-| Top setup at SS, routed | slack at least 0 | -2.9 ps on the output `dsp_rfbusy[25]` (open, `signoff/pending`); release 1.0 +9.5 ps | top sign-off, run 51 |
-| Top hold | at least 0 | +0.3 ps (FF, the input `msk_data[7]`), under the +5 ps that the flow keeps in hand | top sign-off, run 51 |
-| Top after the ECO | SIGNOFF PASS | FAIL on the output setup of `dsp_rfbusy[25]` (-2.7 ps SS), and the 'tool:' IR row open: hold +0.3 ps FF, no hot spot on the top's cells, 10 cells added; routing, LVS, DRC and frozen pass | ECO sign-off, run 51 |
-| Paths across the hierarchy, flat | slack at least 0, wakeup clocks within 30 ps (nominal) | after the top's ECO: setup +22.5 ps SS (`u_mask.waiter` into the select), hold +22.7 ps SS and +9.6 ps FF, wakeup clocks 16.3 ps (SS) and 8.7 ps (FF) apart; ports are left to the top's own sign-off | `make flat-timing`, run 51 |
-| SLVT share | at most 32% | lane 8.8%, top 14.8% | `make check-final`, runs 50 and 51 |
-| Lane utilization | 54% | 52.0% routed (cells, taps and macros over the core of 100 x 90 um) | `make check-final`, run 50 |
+| Lane instances (planned) | about 19,000 | 15,368 after synthesis, 16,842 routed (fill and taps aside) | run 54 |
+| Top instances of its own (planned) | about 14,000 | 12,381 after synthesis, 18,688 routed, 2,208 of them port buffers in the band | run 54 |
+| Lane setup at SS, routed, 5% OCV | slack at least 0 | +28.6 ps | lane sign-off, run 54 |
+| Lane hold | at least 0 | +8.8 ps (FF) | lane sign-off, run 54 |
+| Lane after the ECO | SIGNOFF PASS | PASS, 30 checks: setup +26.7 ps SS, hold +8.2 ps FF, IR 0.44%; 5 hot spots cleared by 8 clock cells moved and 8 strap pairs, 16 cells added | lane ECO sign-off, run 54 |
+| Top setup at SS, routed | slack at least 0 | +11.9 ps (release 1.0 +9.5 ps) | top sign-off, run 54 |
+| Top hold | at least 0 | +7.1 ps (FF), above the +5 ps that each level keeps in hand | top sign-off, run 54 |
+| Top after the ECO | SIGNOFF PASS | OPEN, only the 'tool:' IR row: setup +6.2 ps SS, hold +9.7 ps FF, no hot spot on the top's cells, 41 cells added and 4 resized; routing, LVS, DRC and frozen pass | ECO sign-off, run 54 |
+| Paths across the hierarchy, flat | slack at least 0, wakeup clocks within 30 ps (nominal) | after the top's ECO: setup +22.0 ps SS (`u_lane3` wakeup into the select), hold +24.5 ps SS and +8.2 ps FF, wakeup clocks 19.9 ps (SS) and 19.4 ps (FF) apart; ports are left to the top's own sign-off | `make flat-timing`, run 54 |
+| SLVT share | at most 32% | lane 9.3%, top 15.9% | `make check-final`, run 54 |
+| Lane utilization | 54% | 52.0% routed (cells, taps and macros over the core of 100 x 90 um) | `make check-final`, run 54 |
 | Channels between partitions | at most 10 um | 5 um (lanes 0 and 1, 2 and 3) | floorplan |
-| Static IR drop, lane share | 0.7% at 1.0 times virus power | 0.54% (3.76 mV) before the ECO, 0.44% (3.05 mV) after it, at 18.6 mW | lane sign-off, run 50 |
-| Static IR drop, top share | 1.7% at 1.0 times virus power | the command: 2.05% VDD and 2.14% VSS at the lanes' single terminals (tool) | top sign-off, run 51 |
-| Static IR drop, whole block | 2.4% at 1.0 times virus power | 1.02% on VDD, 1.31% on VSS with the lanes' grids and cells in place (estimate, macro power from the specification); the top's own cells 0.97% and 1.08% (limit 1.7%) | `make ir-context`, run 51 |
-| IR drop at 1.25 times virus power | 3% per rail | whole block 1.27% VDD, 1.64% VSS (run 51's context figures times 1.25); lane alone 0.55% after its ECO | scaled from the rows above |
-| Lane clock at SS | insertion at most 260 ps, skew at most 60 ps | 246.6 ps at the latest register, 27.7 ps, on the extracted wires | clock report, run 50 |
-| Top clock at SS and FF | lanes within 10 ps, top registers within 30 ps of the lanes' | lane pins 6.7 ps (SS) and 7.9 ps (FF) apart; top registers +5.5 ps (SS) and +0.1 ps (FF) from the middle of the lanes' insertion | `make clock-report`, run 51 |
-| Lane power in the virus window | at most 18.9 mW | 18.61 mW (release 1.0: 19.91) | lane sign-off, run 50 |
-| Block power in the virus window | at most 83.6 mW | 82.75 mW with the lanes (release 1.0: 88.08) | top sign-off, run 51 |
-| Lane power by kind of cell | | clock tree 1.58 mW (2.69), hold buffers 0.36 (0.62), flops 3.08 (3.05), other logic 1.96 (1.91), port and repair buffers 0.80 (0.82), macros 10.82 (10.83) | `make power-breakdown`, runs 50 (48) |
-| Top's own power by kind of cell | | port buffers 2.02 mW (2.03), clock tree 1.65 (1.70), flops 1.54 (1.54), repair buffers 0.52 (0.53), other logic 0.54 (0.54), hold buffers 0.09 (0.12); mask macros 1.6 by the specification | `make power-breakdown`, runs 51 (48) |
+| Static IR drop, lane share | 0.7% at 1.0 times virus power | 0.54% (3.76 mV) before the ECO, 0.44% (3.05 mV) after it, at 18.6 mW | lane sign-off, run 54 |
+| Static IR drop, top share | 1.7% at 1.0 times virus power | the command: 2.05% VDD and 2.14% VSS at the lanes' single terminals (tool) | top sign-off, run 54 |
+| Static IR drop, whole block | 2.4% at 1.0 times virus power | 1.04% on VDD, 1.31% on VSS with the lanes' grids and cells in place (estimate, macro power from the specification); the top's own cells 1.04% and 1.10% (limit 1.7%) | `make ir-context`, run 54 |
+| IR drop at 1.25 times virus power | 3% per rail | whole block 1.30% VDD, 1.64% VSS (run 54's context figures times 1.25); lane alone 0.55% after its ECO | scaled from the rows above |
+| Lane clock at SS | insertion at most 260 ps, skew at most 60 ps | 248.9 ps at the latest register, 29.9 ps, on the extracted wires | clock report, run 54 |
+| Top clock at SS and FF | lanes within 10 ps, top registers within 30 ps of the lanes' | lane pins 6.2 ps (SS) and 6.1 ps (FF) apart; top registers +9.4 ps (SS) and -5.7 ps (FF) from the middle of the lanes' insertion | `make clock-report`, run 54 |
+| Lane power in the virus window | at most 18.9 mW | 18.63 mW (release 1.0: 19.91) | lane sign-off, run 54 |
+| Block power in the virus window | at most 83.6 mW | 82.89 mW with the lanes, 82.90 mW after the ECO (release 1.0: 88.08) | top sign-off, run 54 |
+| Lane power by kind of cell | | clock tree 1.58 mW (2.69), hold buffers 0.36 (0.62), flops 3.09 (3.05), other logic 1.96 (1.91), port and repair buffers 0.80 (0.82), macros 10.83 (10.83) | `make power-breakdown`, runs 54 (48) |
+| Top's own power by kind of cell | | port buffers 2.03 mW (2.03), clock tree 1.64 (1.70), flops 1.65 (1.63), repair buffers 0.51 (0.53), other logic 0.55 (0.54), hold buffers 0.12 (0.12); mask macros 1.6 by the specification | `make power-breakdown`, runs 54 (48) |
 | LMUL-2 issue | 8 cycles | 8 | `+test=workload` on RTL and netlists |
 | Lane capture | 256 bits a cycle | 256 | `+test=workload` |
 | Chained latency | at most 9 cycles | 4 | `+test=workload` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, both levels |
 | Mutants | 26 of 30, 14 of 20 in control | passed at both levels (two survivors listed) | sign-off mutants |
-| Scan shift on the final netlists | pass | lane: 8 chains of 273 and 274; top: 41 chains with the lanes' | `make dft` at both levels, run 47 |
-| Four-state reset and BIST on the final netlists | pass | lane: no control output unknown after reset, BIST of its 8 macros at its `bist_` ports, 0 failures; top with the lanes: the same, BIST of all 34 macros through the register port, 0 failures | `make dft` at both levels, run 47 |
+| Scan shift on the final netlists | pass | lane: 8 chains of 273 and 274; top: 41 chains with the lanes' | `make dft` at both levels, run 54 |
+| Four-state reset and BIST on the final netlists | pass | lane: no control output unknown after reset, BIST of its 8 macros at its `bist_` ports, 0 failures; top with the lanes: the same, BIST of all 34 macros through the register port, 0 failures | `make dft` at both levels, run 54 |
 | Register port | 4.0 ns each way | met | top sign-off |
 
 ## Status
@@ -83,21 +82,19 @@ grids and cells in place, stands in for it.
 RTL freeze: the RTL is frozen at commit 1cb8a7d (the lane's reset register was the last change), and release 1.1
 changed no RTL. Later changes to the RTL or the tests go through the ECO stage as patches in `eco/`.
 
-Closed in release 1.1: both power limits (lane 18.61 mW, block 82.75 mW); the lane before and after its ECO (SIGNOFF
-PASS, run 50); the top's abstract as an L that leaves the notch free, checked by `make handoff`; flat timing, the top's
-clock balance, IR in context, scan, reset and BIST on the final netlists (runs 50 and 51); the hand-off views.
-Closed since release 1.0: specification, interface specification, integration notes and design review; reference
+Closed in release 1.1: both power limits (lane 18.63 mW, block 82.89 mW); the lane before and after its ECO (SIGNOFF
+PASS); the top's output setup and hold margin, once the flow timed its port budgets against sign-off's reference
+register; the top's abstract as an L that leaves the notch free, checked by `make handoff`; flat timing, the top's
+clock balance, IR in context, scan, reset and BIST on the final netlists; the hand-off views; all of it in release run
+54. Closed since release 1.0: specification, interface specification, integration notes and design review; reference
 model, RTL and the self-checking testbench; constraints by mode; the flow of both levels from synthesis to GDS and
 views, with a repair round on extracted wires and a hot-spot ECO stage; the flow's power estimate
 (`make power-estimate`, within 0.7% of sign-off on run 50's routed lane).
 
-Open, with each figure in `signoff/pending`: the top's output setup on `dsp_rfbusy[25]` (-2.9 ps before and -2.7 ps
-after its ECO) and its hold margin (+0.3 ps at FF, under the +5 ps kept in hand); the top's IR figure at the lanes'
-single terminals (tool: the command's model of a hardened block, with `make ir-context` standing in); one IR bad case
-that the top's grid no longer fails. The build of release 1.1 is run 50's lane with run 51's top, and a clean `make
-signoff` of the final commit is still to be run. The outline set at RTL freeze, with the band of port buffers that
-the limits allow, is a lane of 100 x 90 um (core 8,594 um2) and an L in a box of 430.06 x 185.49 um (79,771 um2,
-notch 377.06 x 60.08 um).
+Open, with its figure in `signoff/pending`: the top's IR figure at the lanes' single terminals (tool: the command's
+model of a hardened block, with `make ir-context` standing in).
+The outline set at RTL freeze, with the band of port buffers that the limits allow, is a lane of 100 x 90 um (core
+8,594 um2) and an L in a box of 430.06 x 185.49 um (79,771 um2, notch 377.06 x 60.08 um).
 
 `signoff` (the machine's sign-off command) is a tool that the project needs and does not contain. Only its
 SIGNOFF PASS signs a level off.

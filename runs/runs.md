@@ -113,3 +113,8 @@ area without fill and taps.
 | 52 | nolina_lane | release run of 56ed382 (clean checkout, 8 threads): SIGNOFF PASS, 29 checks, record compared (the lane of runs 50 again); stopped during the lane's ECO sign-off once the top's fix was found | 38.1 | 0 | | 8.2 | 0 | 0 | 2164.7 | top_port_reference.rst |
 | 53 | nolina_vrs | the top rebuilt from its clock tree with the port budgets read after the parasitics (53ec17e), on run 51's lanes: global_route repaired, 130 hold buffers | 25.9 | 0 | 18.2 | 10.0 | 0 | | | top_port_reference.rst |
 | 53 | nolina_vrs | the same, sign-off's timing groups: setup and hold pass, fail only on the stale pending row of the output setup | 19.4 | 0 | | 8.2 | | | | top_port_reference.rst |
+| 54 | nolina_lane | release run of 4a139e9 (clean checkout, 8 threads, 2 h 56 min): SIGNOFF PASS, 29 checks, power 18.63 mW | 28.6 | 0 | | 8.8 | 0 | 0 | 2166.4 | release_54.rst |
+| 54 | nolina_lane | ECO (5 hot spots cleared, IR 0.44%): SIGNOFF PASS, 30 checks | 26.7 | 0 | | 8.2 | | 0 | 2167.6 | release_54.rst |
+| 54 | nolina_vrs | global_route repaired | 8.7 | 0 | 13.6 | 10.0 | 0 | | | release_54.rst |
+| 54 | nolina_vrs | sign-off: SIGNOFF OPEN, only ir open (tool), 30 checks pass; power 82.89 mW | 11.9 | 0 | | 7.1 | | 0 | 2377.8 | release_54.rst |
+| 54 | nolina_vrs | ECO (no hot spot, 41 cells added, 4 resized): SIGNOFF OPEN, only ir open (tool), 31 checks pass; power 82.90 mW | 6.2 | 0 | | 9.7 | | 0 | 2380.9 | release_54.rst |
