@@ -96,3 +96,6 @@ which the top's tree is balanced, fell from 213 to 205 ps at SS with the lane's 
 +4.4 ps on the flow's own extraction and added 10 cells, and sign-off read -2.7 ps. Neither the rest of the change
 against release 1.0 nor a repair of the path was done; both are listed in ``signoff/pending``, as is the top's hold of
 +0.3 ps at FF on the input ``msk_data[7]`` (+6.1 ps in release 1.0).
+
+The cause of both was found afterwards: the flow chose the port budgets' reference register before any parasitics
+were loaded, 28 ps late at SS on the wires (``top_port_reference.rst``), and release run 54 closed both.
