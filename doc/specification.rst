@@ -488,15 +488,22 @@ flavours that bring the four lane pins closest, and then the chain's buffers tak
 closest to the lanes' registers at the worse of SS and FF, on wires extracted as sign-off extracts them. A flavour
 change keeps the cell's footprint, so no wire is touched. The limit is 30 ps at both corners, the part of the wakeup
 path's margin left for the clock difference between the lanes' bus registers and the top's grant registers. In the lane, a BUFx12 beside the
-clock pin drives the roots of the register tree and of the clock gates' trees, so that the port's driver sees one
-input. The macros' clock pins are hung on the register tree after the tree is built, each on a BUFx12 of its own
-fed one level above the nearest register leaf. The macros are thus clocked about 15 ps ahead of the write request
-registers, which meet the macros' 50 ps hold window with their own clock-to-output delay instead of two or three hold
-buffers on every data, mask and address bit. The lane's tree is built without dummy loads, on BUFx4 and BUFx8 under a
-BUFx12 root, with register clusters of at most 20 within 40 um. The tree builder's own choice clustered about 8
-registers on a BUFx8 or BUFx12 and balanced the levels with dummy loads, which drew more than a quarter of the lane's
-logic and clock power in the virus window. The top keeps the tree builder's own choice, since smaller clusters
-without dummy loads put thousands of hold buffers on its inputs. ``reg_clk`` has its own small tree in the short leg.
+clock pin drives the tree's root, so that the port's driver sees one input. The tree is built to the clock pins of
+the lane's 98 clock gates alone, each gate a leaf with no tree below it, on BUFx4 and BUFx8 under a BUFx12 root and
+without dummy loads. Each gate stands at the centre of its registers and is sized by its load (ICGx4 up to 10 fF,
+ICGx5 up to 20 fF, ICGx8 above, counting half a femtofarad a register and 0.2 fF a micrometre of the registers'
+span), so that its own delay is part of the leaf that the tree balances. The ten free registers hang on BUFx2, BUFx4
+or BUFx8 buffers fed at the clock input of the gate nearest them, and each macro on a BUFx4 and a BUFx12 of its own
+beside it, fed one level above the nearest gate. The macros are thus clocked about 30 ps ahead of the write request
+registers, which meet the macros' 50 ps hold window with their own clock-to-output delay instead of two or three
+hold buffers on every data, mask and address bit. After the tree, the leaves are balanced in two rounds on placement
+estimates: a gate whose registers arrive more than 10 ps after the median takes the next larger size, and a leaf
+more than 10 ps ahead of it gets a BUFx2 in front. With the gates given to the tree builder as ordinary sinks, it put
+them on a tree of their own and balanced gated against free branches only coarsely (60 ps of skew in the first trial
+of the gated freeze); release 1.1's trial of slot gates below the register tree put the gated registers 60 ps after
+the free ones. The top builds its tree to its 58 gates' clock pins and to the ``reg_clk`` registers with the tree
+builder's sink clustering, hangs the mask macros and its 21 free registers beside the gates in the same way, and
+then adds the trunk and the balancing chain described above. ``reg_clk`` has its own small tree in the short leg.
 
 Sizes and margins
 -----------------
@@ -582,9 +589,8 @@ the first synthesis and placement. ``ENTRIES`` stays at 16, the largest accepted
 because the lane needs no more logic for its function. At RTL freeze the lane's outline was set from its measured
 cells, taps and macros at 54%, and the L around it from the lane and a strip wide enough to route. The clock-gated
 freeze set it again. Its width stays at 100 um, since the south edge carries 552 bus and operand pins and the macro
-row its four pairs with their channels, so the height gives way, from 90 to 87 um. The band was added
-later, to give every bus and operand port a buffer of the top, and the box grew from 430.06 x 182.25 um (78,378 um2)
-by its height.
+row its four pairs with their channels, so the height gives way, from 90 to 87 um. The band, added
+in release 1.0 to give every bus and operand port a buffer of the top, is part of the box's height above.
 
 Verification
 ------------
