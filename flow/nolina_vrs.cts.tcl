@@ -25,6 +25,23 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -clk_
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 hang_on_leaves $detached $report
 hang_free_registers $free $report
+detailed_placement
+
+# the tree builder balances the gates' clock pins, and each gate adds a delay of its own load: on placement
+# estimates of run 60's global-routed top, the select's age and entry gates (18 to 30 registers) clocked their
+# registers at 357 to 389 ps and the payload's (66 registers over 80 to 106 um on ICGx8DC) at 456 to 477 ps, and the
+# lanes' coverage into the select missed setup by 13.6 ps at global route. Four rounds bring each leaf within 10 ps
+# of the median, as in the lane. The few leaves of reg_clk sit below the median of clk's and take a BUFx2 each
+# round, all alike, which leaves reg_clk's own balance and its 4 ns port budgets as they are.
+source flow/clock.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+estimate_parasitics -placement
+foreach round {1 2 3 4} {
+  balance_leaves $report $round
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # one buffer at the port drives both the trees and the trunk, so that a balancing buffer on one side leaves the
 # other side's arrival alone
