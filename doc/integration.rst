@@ -61,17 +61,17 @@ an estimate and carries a 10% derate.
 
 The top's abstract is an L. Its obstructions cover the long leg and the short leg on every layer and leave the
 notch free, so the register file can be placed and routed there. The kit's technology LEF has no OVERLAP layer, so
-the abstract's SIZE stays the bounding box of 430.056 x 185.49 um. The chip's floorplan must therefore let the
+the abstract's SIZE stays the bounding box of 430.056 x 182.25 um. The chip's floorplan must therefore let the
 register file stand inside that box, in the notch, rather than treat the box as taken. `make handoff` checks the
 built abstract for this.
 
 Placement in the core
 ---------------------
 
-The block is an L of 430.06 x 185.49 um around the vector register file, which must fill the notch of 377.06 x
-60.08 um east of the short leg, above y = 125.415 um. The four lanes of 100 x 90 um stand in the long leg at x = 0,
+The block is an L of 430.06 x 182.25 um around the vector register file, which must fill the notch of 377.06 x
+60.08 um east of the short leg, above y = 122.175 um. The four lanes of 100 x 87 um stand in the long leg at x = 0,
 105.024, 225.024 and 330.048 um and y = 3.24 um, above a band of 12 rows that holds the port buffers of their south
-pins, with the 20 um spine between lanes 1 and 2 and the 32 um strip along their north edges. Signals use M2 to M7, and M8 and M9 carry the supply mesh.
+pins, with the 20 um spine between lanes 1 and 2 and the 31.5 um strip along their north edges. Signals use M2 to M7, and M8 and M9 carry the supply mesh.
 
 Every signal pin is on M5 at the die's edge, at least 2 um from a corner and two tracks from the next pin. The top's
 pins also stay clear of the M5 supply straps that reach its edges. Positions are in um from the die's south-west
@@ -90,13 +90,13 @@ corner.
      - south
      - under the spine, 205.024 to 225.024
    * - ``clk``
-     - strip's north edge, facing the notch (y = 125.415)
+     - strip's north edge, facing the notch (y = 122.175)
      - 215.024, the spine's middle
    * - ``rfr_*``
      - strip's north edge, facing the notch
      - 226.024 to 245.024, evenly spread
    * - ``dsp_*``, ``reg_*`` (with ``reg_clk`` and ``reg_rst_n``), ``scan_*``, ``test_mode``, ``rst_n``
-     - short leg's north edge (y = 185.49)
+     - short leg's north edge (y = 182.25)
      - 0 to 51
 
 .. list-table::

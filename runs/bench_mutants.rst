@@ -46,3 +46,33 @@ of the bench rather than answered: a write-request clock-gate enable stuck at 1 
 register reload its own value; lane 0 buffer 1's write enable stuck on outside BIST (top 30, and 29 once the lane took its reset register), which rewrites the last
 request into the word that already holds it; and ``~late_d`` stuck at 1 in entry 7 slot B (lane 7), which no stream
 that keeps rule B2 reaches.
+
+Clock-gated freeze
+------------------
+
+The lane's sign-off in run 59 (signoff 1.6d) caught 27 of 30 mutants of the gated RTL (2 more proved equivalent,
+limit 85%) and 19 of 20 in control (1 more equivalent, limit 70%), and run 60 drew the same. Four survived. No behaviour at the ports was found that they change, and none was proven
+equivalent, so they stand as weaknesses of the locked bench, which the project does not change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the bench does not see it (reasoned, not proven)
+   * - lane 4
+     - a clock gate's test enable stuck at 1 (``g_request[2]`` data gate)
+     - the gate then passes every edge, and its registers reload the value they hold; forcing a gate open changes
+       power only, which no functional check measures
+   * - lane 7
+     - ``~late_d`` stuck at 1 in entry 7 slot B
+     - as in release 1.1: no stream that keeps rule B2 reaches it
+   * - lane 8
+     - ``take & ~alloc`` stuck at 1 as the condition of ``bus <= take_wbl`` in entry 10 slot B
+     - the slot's state gate opens only on an allocation or a registered match, so the mutant writes ``bus`` only in
+       those cycles; at an allocation the slot is not capturing, and at a match without a take ``take_wbl`` is 0 and
+       ``bus`` is not read until the next take writes it again
+   * - lane 105 (control)
+     - ``bist_write_q`` stuck at 1
+     - during BIST the macros are then written in every cycle; in a read cycle the write carries the background that
+       the word already holds, so the march reads what it expects
