@@ -76,3 +76,20 @@ equivalent, so they stand as weaknesses of the locked bench, which the project d
      - ``bist_write_q`` stuck at 1
      - during BIST the macros are then written in every cycle; in a read cycle the write carries the background that
        the word already holds, so the march reads what it expects
+
+The top's sign-off in run 59 caught 29 of 30 (1 more proved equivalent) and 19 of 20 in control (1 more equivalent).
+Two survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the bench does not see it (reasoned, not proven)
+   * - top 28
+     - lane 0 buffer 1's write request stuck at 1 in ``bist_enable ? bist_write : write``
+     - as in release 1.1: outside BIST the macro rewrites the last request into the word that already holds it
+   * - top 107 (control)
+     - ``rst_n`` stuck at 1 in the reset branch of lane 1 entry 11 slot A's match registers
+     - the match registers' gate is open during reset, and their next state is 0 while the slot's own state is held
+       in reset (``waiting`` is 0, so no match), so they load 0 on the first reset edge without the reset branch
