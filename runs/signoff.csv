@@ -5,36 +5,36 @@ nolina_lane,bench_lane_capture_bits,256
 nolina_lane,bench_lmul2_issue_cycles,8
 nolina_lane,bench_virus_end_ns,3050.22
 nolina_lane,bench_virus_start_ns,2054.98
-nolina_lane,cell_area_um2,2166.41
-nolina_lane,core_area_um2,8581.42
-nolina_lane,die_area_um2,9000
+nolina_lane,cell_area_um2,2257.47
+nolina_lane,core_area_um2,8290.98
+nolina_lane,die_area_um2,8700
 nolina_lane,excepted_endpoints,0
 nolina_lane,exceptions,2
-nolina_lane,hold_slack_ns,0.008799
+nolina_lane,hold_slack_ns,0.008058
 nolina_lane,period_ns,1.111
-nolina_lane,power_mw,18.6279
-nolina_lane,setup_slack_ns,0.028598
-nolina_lane,synth_cells,15368
-nolina_lane,timed_endpoints,11860
-nolina_lane,wire_length_um,128911
+nolina_lane,power_mw,17.4651
+nolina_lane,setup_slack_ns,0.023823
+nolina_lane,synth_cells,16265
+nolina_lane,timed_endpoints,12056
+nolina_lane,wire_length_um,138361
 nolina_lane_eco,bench_chain_latency_cycles,4
 nolina_lane_eco,bench_cycles,2786
 nolina_lane_eco,bench_lane_capture_bits,256
 nolina_lane_eco,bench_lmul2_issue_cycles,8
 nolina_lane_eco,bench_virus_end_ns,3050.22
 nolina_lane_eco,bench_virus_start_ns,2054.98
-nolina_lane_eco,cell_area_um2,2167.58
-nolina_lane_eco,core_area_um2,8581.42
-nolina_lane_eco,die_area_um2,9000
+nolina_lane_eco,cell_area_um2,2258.63
+nolina_lane_eco,core_area_um2,8290.98
+nolina_lane_eco,die_area_um2,8700
 nolina_lane_eco,excepted_endpoints,0
 nolina_lane_eco,exceptions,2
-nolina_lane_eco,hold_slack_ns,0.008155
+nolina_lane_eco,hold_slack_ns,0.009396
 nolina_lane_eco,period_ns,1.111
-nolina_lane_eco,power_mw,18.63
-nolina_lane_eco,setup_slack_ns,0.026687
-nolina_lane_eco,synth_cells,15368
-nolina_lane_eco,timed_endpoints,11860
-nolina_lane_eco,wire_length_um,128940
+nolina_lane_eco,power_mw,17.4694
+nolina_lane_eco,setup_slack_ns,0.024085
+nolina_lane_eco,synth_cells,16265
+nolina_lane_eco,timed_endpoints,12056
+nolina_lane_eco,wire_length_um,138416
 nolina_vrs,bench_chain_latency_cycles,4
 nolina_vrs,bench_cycles,2786
 nolina_vrs,bench_lane_capture_bits,256
