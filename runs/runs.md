@@ -122,3 +122,11 @@ area without fill and taps.
 | 56 | nolina_lane | clock-gated freeze, tree G (gates as leaves, balanced): global_route repaired | 39.8 | 0 | 3.9 | 2.4 | 0 | | 2294.0 | lane_clock_gating_tree.rst |
 | 57 | nolina_lane | the same to the routed database (flow): insertion 250.9 ps, skew 41.9 ps, utilization 54.9%, gated 99.5%; sign-off stopped on the missing macro power views | 22.3 | 0 | 23.6 | 8.1 | 0 | 0 | 2257.5 | lane_clock_gating_tree.rst |
 | 58 | nolina_vrs | clock tree of the gated top on the placed lane's views (balance not meaningful): cts repaired | -23.4 | -221.4 | 19.8 | 9.9 | | | | |
+| 59 | nolina_lane | release candidate of 89af6c6 (clean checkout, empty build, 8 threads): sign-off FAIL only on record (runs/signoff.csv still held release 1.1's figures); power 17.465 mW | 23.8 | 0 | | 8.1 | | 0 | 2257.5 | lane_clock_gating_tree.rst |
+| 59 | nolina_lane | ECO (4 hot spots, IR 0.447%): sign-off FAIL only on record; power 17.469 mW | 24.1 | 0 | | 9.4 | | 0 | 2258.6 | lane_clock_gating_tree.rst |
+| 59 | nolina_vrs | global_route repaired, gates as leaves without balancing (2,815 hold buffers at the tree stage) | -13.6 | -17.9 | 12.5 | -8.9 | 0 | | | top_clock_gating_tree.rst |
+| 59 | nolina_vrs | sign-off FAIL: slack, clocks (slew 120.2 ps at TT, port skew 79.8 ps at SS), levels, record; ir open (tool); power 76.157 mW; the run was stopped after it | -31.8 | | | -27.2 | | | 2522.5 | top_clock_gating_tree.rst |
+| 60 | nolina_lane | 5552f87 at 6 threads in a scratch build (run 57's lane): lane and ECO sign-off as run 59, top to the routed database with run 59's figures | 24.1 | 0 | | 9.4 | | 0 | 2258.6 | top_clock_gating_tree.rst |
+| 61 | nolina_lane | release candidate of 649c83a (clean checkout, empty build): the lane of run 59 again; recorded with --record afterwards: SIGNOFF PASS before and after the ECO | 23.8 | 0 | | 8.1 | | 0 | 2257.5 | lane_clock_gating_tree.rst |
+| 61 | nolina_vrs | leaves balanced in four rounds: 3,394 hold buffers at the tree stage; stopped in global route once run 62 was judged | | | | | | | | top_clock_gating_tree.rst |
+| 62 | nolina_vrs | 825e00a, the top from its tree on run 61's lanes: payload gates split, leaves balanced; global_route repaired (2,260 hold buffers at the tree stage, 288 at global route) | 12.0 | 0 | 13.4 | 9.7 | 0 | | | top_clock_gating_tree.rst |
