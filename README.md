@@ -42,7 +42,38 @@ The command feeds each lane's whole current at one terminal in the lane's middle
 node's spreading drop, listed in `signoff/pending` with a 'tool:' reason; `make ir-context`, which puts the lanes'
 grids and cells in place, stands in for it.
 
-## Targets and measured results
+## Release 1.2: clock gating throughout (in progress)
+
+Release 1.2 puts nearly every flop behind a clock gate, since release 1.1 clocked about two thirds of the block's
+flops on every edge, also with no instruction in flight (the slots' state, which changes in fewer than 2% of the
+virus window's cycles by `runs/power_recovery.rst`, among them). The RTL freeze is commit d26fc1b; the gates, their
+enables and the free registers are in the specification's section on clock gating, and the review of that plan in
+`doc/design_review.rst` (rows G1 and G2). The outline was set again at that freeze from the lane's cells, taps and
+macros at 54%: the lane is 100 x 87 um (the locked die area of 8,700 um2 binds; 54% would need 88.1 um), the strip
+31.5 um, and the L's box 430.06 x 182.25 um (78,378 um2).
+
+Not done yet: no single `make signoff` of the release commit has passed. The lane is signed off (runs 59 and 61); the
+top's tree took three attempts (`runs/top_clock_gating_tree.rst`), and the third, run 62, is the one whose sign-off
+figures are below where they exist. `signoff/pending` lists what stays open.
+
+| Level or check | Release 1.2 | Run |
+|---|---|---|
+| nolina_lane | SIGNOFF PASS, 28 checks: setup +23.8 ps SS, hold +8.1 ps FF, 17.465 mW (limit 18.2) | 61, recorded |
+| nolina_lane_eco | SIGNOFF PASS, 29 checks: IR 0.447% (0.635% before; 4 hot spots cleared by 15 clock cells moved and 8 strap pairs), setup +24.1 ps, hold +9.4 ps, 17.469 mW | 61, recorded |
+| nolina_vrs, nolina_vrs_eco | see `signoff/pending`; run 59's top (gates as leaves without balancing) failed setup (-31.8 ps), hold (-27.2 ps), clock slew and port skew at 76.157 mW (limit 81.5) | 59, 62 |
+| Flops behind a clock gate | lane 2,177 of 2,187 (99.5%, 98 gates, limit 90%); top 2,120 of 2,141 in its synthesized netlist (99.0%, limit 80%, 58 gates; the flow splits the 16 payload gates in two) | `make clock-gating`, lane run 61 |
+| Idle power of the cells, macros aside | lane 0.683 mW against release 1.1's 2.684 mW (25.4%, limit 50%), 250 idle cycles after reset at TT on the routed database after the ECO with sign-off's parasitics | `make idle-power`, lane run 61 |
+| Lane utilization | 54.9% routed (limit 53% to 55%), core 97.79 x 84.78 um | `make check-final`, run 61 |
+| Lane clock at SS | insertion 250.9 ps at the latest register (limit 260), skew 41.9 ps (limit 60); FF 158.9 and 38.9 ps | `make clock-report`, run 61 |
+| SLVT share | lane 9.3% (limit 32%) | `make check-final`, run 61 |
+| Lane scan, reset and BIST on the final netlist | pass: 8 chains of 273 and 274, no control output unknown after reset, BIST of its 8 macros with 0 failures | `make dft`, run 61 |
+| Mutants | lane 27 of 30 and 19 of 20 in control, top 29 of 30 and 19 of 20; survivors with their reasons in `runs/bench_mutants.rst` | sign-off, run 59 |
+
+Lane power by kind of cell after the ECO (run 61, `make power-breakdown` on the sign-off table, release 1.1's run 54
+in brackets): clock tree 1.13 mW (1.58), of it 0.54 in the 98 gates; flops 2.35 (3.09); other logic 1.94 (1.96);
+port and repair buffers 0.86 (0.80); hold buffers 0.38 (0.36); macros 10.81 with the specification's 9.6 (10.83).
+
+## Targets and measured results of release 1.1
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -79,8 +110,10 @@ grids and cells in place, stands in for it.
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 1cb8a7d (the lane's reset register was the last change), and release 1.1
-changed no RTL. Later changes to the RTL or the tests go through the ECO stage as patches in `eco/`.
+RTL freeze: release 1.2 froze the clock-gated RTL at commit d26fc1b (the lane's BIST registers on one gate were the
+last change), for the idle clock power that release 1.1 left (`runs/clock_gating_idle_power.rst`) and the breakdown
+in `runs/power_recovery.rst`. Releases 1.0 and 1.1 used the freeze of commit 1cb8a7d. Later changes to the RTL or
+the tests go through the ECO stage as patches in `eco/`.
 
 Closed in release 1.1: both power limits (lane 18.63 mW, block 82.89 mW); the lane before and after its ECO (SIGNOFF
 PASS); the top's output setup and hold margin, once the flow timed its port budgets against sign-off's reference
@@ -93,8 +126,9 @@ views, with a repair round on extracted wires and a hot-spot ECO stage; the flow
 
 Open, with its figure in `signoff/pending`: the top's IR figure at the lanes' single terminals (tool: the command's
 model of a hardened block, with `make ir-context` standing in).
-The outline set at RTL freeze, with the band of port buffers that the limits allow, is a lane of 100 x 90 um (core
-8,594 um2) and an L in a box of 430.06 x 185.49 um (79,771 um2, notch 377.06 x 60.08 um).
+The outline set at the clock-gated freeze, with the band of port buffers, is a lane of 100 x 87 um (core 8,291 um2)
+and an L in a box of 430.06 x 182.25 um (78,378 um2, notch 377.06 x 60.08 um); releases 1.0 and 1.1 had a lane of
+100 x 90 um and a box of 430.06 x 185.49 um.
 
 `signoff` (the machine's sign-off command) is a tool that the project needs and does not contain. Only its
 SIGNOFF PASS signs a level off.
