@@ -501,9 +501,12 @@ estimates: a gate whose registers arrive more than 10 ps after the median takes 
 more than 10 ps ahead of it gets a BUFx2 in front. With the gates given to the tree builder as ordinary sinks, it put
 them on a tree of their own and balanced gated against free branches only coarsely (60 ps of skew in the first trial
 of the gated freeze); release 1.1's trial of slot gates below the register tree put the gated registers 60 ps after
-the free ones. The top builds its tree to its 58 gates' clock pins and to the ``reg_clk`` registers with the tree
-builder's sink clustering, hangs the mask macros and its 21 free registers beside the gates in the same way, and
-then adds the trunk and the balancing chain described above. ``reg_clk`` has its own small tree in the short leg.
+the free ones. The top first splits each gate loaded with more than 40 fF in two along the longer side of its
+registers' box, each copy with the same clock, enable and test enable: the 16 payload gates, of 66 registers over
+65 to 77 um each, gave 120 ps of clock slew at TT as one ICGx8DC each. It then builds its tree to the 74 gates'
+clock pins and to the ``reg_clk`` registers with the tree builder's sink clustering, hangs the mask macros and its 21
+free registers beside the gates in the same way, balances the leaves in four rounds as the lane does, and adds the
+trunk and the balancing chain described above. ``reg_clk`` has its own small tree in the short leg.
 
 Sizes and margins
 -----------------
