@@ -381,7 +381,8 @@ The top keeps 21 flops on the free clocks: the two-flop synchronizers of both re
 (8), the reset sequencing (``lane_rst_n``, ``settle_count``, ``core_active``), the places' valid bits and
 ``dsp_ready``, which take the accept from the ``dsp_valid`` pin late in the cycle, the mask beat's valid and final bits,
 which the final-beat flags read in every cycle, the register port's ``armed``, ``answer`` and ``request``, and the mask
-macro's read select. The top has 58 gates for 2,120 of its 2,141 flops (99.0%). The lane has 98 gates for 2,177 of
+macro's read select. The top has 58 gates for 2,120 of its 2,141 flops (99.0%); the flow splits each payload gate in
+two for the clock slew (see Clock tree), so the layout holds 74. The lane has 98 gates for 2,177 of
 its 2,187 flops (99.5%). The lane's BIST enable also holds ``bist_clear`` and its copy a cycle later, because the top
 raises ``bist_clear`` when it accepts a start, while ``bist_en`` is still low.
 
