@@ -87,3 +87,22 @@ takes the 16 payload gates to 32 of 33 registers. The leaves' median was 322.5 p
 after them, with the latest leaf at 354.5 and 356.2 ps, and the tree stage took 396 s against 1,988 in run 59 and
 1,942 in run 61. At global route the setup repair reached +12.0 ps and
 hold was repaired with 288 buffers.
+
+Run 62 routed and signed off
+----------------------------
+
+Extracted after routing, the flow read setup +11.0 ps (SS) and hold +2.1 ps (FF); its repair round after extraction
+then read +8.5 ps and -10.3 ps. Sign-off (signoff 1.6d) agreed on hold and read setup at +4.5 ps::
+
+   fail hold/func/FF: -0.010265 ns (at least 0), entry_uop[32]$_DFF_P_/QN to entry_tail[20]$_DFF_P_/SI; 29 of 5961 endpoints miss
+   fail slew/func/TT: 87.397 ps (at most 60), entry_vs2_pend[11]$_DFF_P_/CLK; 122 of 2141 pins over
+   power_mw=76.386 setup_slack_ns=0.00449 hold_slack_ns=-0.010265
+
+The port skew now passes. The slew misses are all on the payload gates' second copies: the split at the middle of
+the registers' order along x left those copies with registers over 51 to 77 um (the first copies 39 to 45 um), and
+the repair round's ``repair_clock_sinks`` put a BUFx4 of its own in front of each register over 80 ps at SS, 67 of
+them here (1,035 in run 59), whose inputs load the same leaf net: entry 11's second copy drives 24 such buffers and 9
+registers. That repair was written for a single far register on a tree built below the gates (release run 38); on
+gate leaves it makes the slew worse. The top's ECO stage then stopped in the same procedure (``invalid command name
+NULL``) before repairing any hold. Next for this tree: split by the registers' span as well as their count, into as
+many copies as keep each below about 25 fF, and replace the per-register buffers on gate leaves by a further split.

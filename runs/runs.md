@@ -130,3 +130,4 @@ area without fill and taps.
 | 61 | nolina_lane | release candidate of 649c83a (clean checkout, empty build): the lane of run 59 again; recorded with --record afterwards: SIGNOFF PASS before and after the ECO | 23.8 | 0 | | 8.1 | | 0 | 2257.5 | lane_clock_gating_tree.rst |
 | 61 | nolina_vrs | leaves balanced in four rounds: 3,394 hold buffers at the tree stage; stopped in global route once run 62 was judged | | | | | | | | top_clock_gating_tree.rst |
 | 62 | nolina_vrs | 825e00a, the top from its tree on run 61's lanes: payload gates split, leaves balanced; global_route repaired (2,260 hold buffers at the tree stage, 288 at global route) | 12.0 | 0 | 13.4 | 9.7 | 0 | | | top_clock_gating_tree.rst |
+| 62 | nolina_vrs | sign-off FAIL: slack (hold, scan shift between payload leaves), clocks (slew 87.4 ps at TT, 122 pins), record; ir open (tool); power 76.386 mW; the ECO stage stopped in repair_clock_sinks | 4.5 | | | -10.3 | | 0 | 2349.2 | top_clock_gating_tree.rst |
