@@ -237,8 +237,25 @@ proc repair_clock_sinks {limit report} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
     set inst [$iterm getInst]
     set net [$iterm getNet]
+    # on a clock gate's leaf a buffer loads the gate's net and slows the registers left on it: after 67 such buffers
+    # on the top's payload leaves, the registers still on them read up to 87 ps at TT against sign-off's 60 (run 62);
+    # the top splits those leaves at the tree instead
+    set gate_leaf 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate_leaf 1
+      }
+    }
+    if {$gate_leaf} {
+      puts $report [format "clock sink %s: slew %.1f ps at SS on clock gate leaf %s, left" [$inst getName] $slew \
+        [$net getName]]
+      continue
+    }
     set buffer [odb::dbInst_create $block $master clkbuf_sink_$index]
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED

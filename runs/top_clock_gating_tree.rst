@@ -106,3 +106,17 @@ registers. That repair was written for a single far register on a tree built bel
 gate leaves it makes the slew worse. The top's ECO stage then stopped in the same procedure (``invalid command name
 NULL``) before repairing any hold. Next for this tree: split by the registers' span as well as their count, into as
 many copies as keep each below about 25 fF, and replace the per-register buffers on gate leaves by a further split.
+
+The ECO of run 62
+-----------------
+
+``repair_clock_sinks`` now skips a pin without a net and leaves registers on a gate's leaf alone. With it, the top's
+ECO stage on run 62 (4 threads) read sign-off's parasitics, added 57 cells and resized 21 for hold with the setup
+floor, and rerouted 172 nets::
+
+   signoff FF setup 242.9 ps hold -10.3 ps
+   eco SS setup 13.1 ps hold 13.5 ps
+   eco FF setup 242.9 ps hold 6.5 ps
+
+Its sign-off: SIGNOFF FAIL nolina_vrs_eco, 29 checks pass, setup +15.9 ps (SS), hold +6.5 ps (FF), 76.385 mW; it
+fails only on the clock slew (87.5 ps at TT, 124 pins), which the ECO does not touch, and on record; ir open (tool).

@@ -61,7 +61,7 @@ figures are below where they exist. `signoff/pending` lists what stays open.
 | nolina_lane | SIGNOFF PASS, 28 checks: setup +23.8 ps SS, hold +8.1 ps FF, 17.465 mW (limit 18.2) | 61, recorded |
 | nolina_lane_eco | SIGNOFF PASS, 29 checks: IR 0.447% (0.635% before; 4 hot spots cleared by 15 clock cells moved and 8 strap pairs), setup +24.1 ps, hold +9.4 ps, 17.469 mW | 61, recorded |
 | nolina_vrs | SIGNOFF FAIL, 27 checks pass: setup +4.5 ps SS, hold -10.3 ps FF (29 scan shift paths between payload leaves), clock slew 87.4 ps at TT against 60 (122 pins on the payload gates' second copies), 76.39 mW (limit 81.5); record fails against release 1.1's figures; ir open (tool). Run 59's top, without balanced leaves: setup -31.8 ps, hold -27.2 ps, slew 120.2 ps, port skew 79.8 ps, 76.16 mW | 62, 59 |
-| nolina_vrs_eco | not built: the top's ECO stage stopped in `repair_clock_sinks` (`invalid command name NULL`) | 62 |
+| nolina_vrs_eco | SIGNOFF FAIL, 29 checks pass: setup +15.9 ps SS, hold +6.5 ps FF, 76.385 mW; fails only on the clock slew (87.5 ps at TT, 124 pins) and record; ir open (tool). 57 cells added, 21 resized, 172 nets rerouted; the first ECO attempt stopped in `repair_clock_sinks` (`invalid command name NULL`), which now skips pins without a net and leaves gate leaves alone | 62 |
 | Top's own checks on run 62 before its ECO | floorplan targets pass; clock balance: top registers 272.4 ps, lanes' 262.1 ps, 10.3 apart (limit 30); 99.0% of 2,141 flops behind 74 gates; idle power 0.866 mW against release 1.1's 2.656 (32.6%, limit 50%); flat timing passes at SS and fails on the top's hold at FF; SLVT 14.6% (limit 32%); IR in context 1.03% VDD and 1.36% VSS for the whole block (limit 2.4%), the top's cells 0.82% and 1.10% (limit 1.7%) | `make check-final`, `clock-report`, `clock-gating`, `idle-power`, `flat-timing`, `ir-context` |
 | Flops behind a clock gate | lane 2,177 of 2,187 (99.5%, 98 gates, limit 90%); top 2,120 of 2,141 in its synthesized netlist (99.0%, limit 80%, 58 gates; the flow splits the 16 payload gates in two) | `make clock-gating`, lane run 61 |
 | Idle power of the cells, macros aside | lane 0.683 mW against release 1.1's 2.684 mW (25.4%, limit 50%), 250 idle cycles after reset at TT on the routed database after the ECO with sign-off's parasitics | `make idle-power`, lane run 61 |
