@@ -381,8 +381,8 @@ The top keeps 21 flops on the free clocks: the two-flop synchronizers of both re
 (8), the reset sequencing (``lane_rst_n``, ``settle_count``, ``core_active``), the places' valid bits and
 ``dsp_ready``, which take the accept from the ``dsp_valid`` pin late in the cycle, the mask beat's valid and final bits,
 which the final-beat flags read in every cycle, the register port's ``armed``, ``answer`` and ``request``, and the mask
-macro's read select. The top has 58 gates for 2,120 of its 2,141 flops (99.0%); the flow splits each payload gate in
-two for the clock slew (see Clock tree), so the layout holds 74. The lane has 98 gates for 2,177 of
+macro's read select. The top has 58 gates for 2,120 of its 2,141 flops (99.0%); the flow splits the payload's and five
+other gates for the clock slew (see Clock tree), so the layout holds 102. The lane has 98 gates for 2,177 of
 its 2,187 flops (99.5%). The lane's BIST enable also holds ``bist_clear`` and its copy a cycle later, because the top
 raises ``bist_clear`` when it accepts a start, while ``bist_en`` is still low.
 
@@ -502,9 +502,10 @@ estimates: a gate whose registers arrive more than 10 ps after the median takes 
 more than 10 ps ahead of it gets a BUFx2 in front. With the gates given to the tree builder as ordinary sinks, it put
 them on a tree of their own and balanced gated against free branches only coarsely (60 ps of skew in the first trial
 of the gated freeze); release 1.1's trial of slot gates below the register tree put the gated registers 60 ps after
-the free ones. The top first splits each gate loaded with more than 40 fF in two along the longer side of its
-registers' box, each copy with the same clock, enable and test enable: the 16 payload gates, of 66 registers over
-65 to 77 um each, gave 120 ps of clock slew at TT as one ICGx8DC each. It then builds its tree to the 74 gates'
+the free ones. The top first splits each gate loaded with more than 25 fF, halving its registers at the longer side
+of their box until each part is below that, each copy with the same clock, enable and test enable: the 16 payload
+gates, of 66 registers over 65 to 77 um each, gave 120 ps of clock slew at TT as one ICGx8DC each. It then builds its
+tree to the 102 gates'
 clock pins and to the ``reg_clk`` registers with the tree builder's sink clustering, hangs the mask macros and its 21
 free registers beside the gates in the same way, balances the leaves in four rounds as the lane does, and adds the
 trunk and the balancing chain described above. ``reg_clk`` has its own small tree in the short leg.

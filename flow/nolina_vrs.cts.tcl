@@ -11,13 +11,23 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 set detached [detach_clock_pins fakeregfile_64x64]
 
-# a gate whose registers load it with more than 40 fF is split in two along the longer side of its registers' box:
-# the payload's gates (66 registers over 80 to 106 um, about 50 fF on ICGx8DC) gave 120 ps of clock slew at TT
-# against sign-off's 60 and clocked their registers 80 ps after the mean of the port registers (run 59). The copy
-# takes the same clock, enable and test enable, so the registers' clocks stay the same function.
+# a gate whose registers load it with more than 25 fF is split, its registers halved at the middle of the longer side
+# of their box until each part is below that, and each part gets a copy of the gate with the same clock, enable and
+# test enable, so the registers' clocks stay the same function. The payload's gates (66 registers over 80 to 106 um,
+# about 50 fF on ICGx8DC) gave 120 ps of clock slew at TT against sign-off's 60 and clocked their registers 80 ps
+# after the mean of the port registers (run 59); halved by count along x alone, the second halves still spanned 51 to
+# 77 um and read 87 ps (run 62).
+proc register_load {sinks} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+  set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  return [list [expr {0.5 * [llength $sinks] + 0.2 * ($width + $height)}] $width $height]
+}
+
 proc split_gates {report limit} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -32,37 +42,48 @@ proc split_gates {report limit} {
         lappend sinks [list $iterm $x $y]
       }
     }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
-    set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    set load [expr {0.5 * [llength $sinks] + 0.2 * ($width + $height)}]
-    if {$load <= $limit} {
+    set parts [list $sinks]
+    set done {}
+    while {[llength $parts]} {
+      set part [lindex $parts 0]
+      set parts [lrange $parts 1 end]
+      lassign [register_load $part] load width height
+      if {$load <= $limit || [llength $part] < 4} {
+        lappend done $part
+        continue
+      }
+      set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $part]
+      set half [expr {[llength $sorted] / 2}]
+      lappend parts [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    if {[llength $done] == 1} {
       continue
     }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
     set name [$inst getName]
-    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_b]
-    set net [odb::dbNet_create $block [[[$inst findITerm GCLK] getNet] getName]_b]
-    foreach pin {CLK ENA SE} {
-      set source [[$inst findITerm $pin] getNet]
-      if {$source eq "NULL"} {
-        error "clock gate $name has no net on $pin"
+    set index 0
+    foreach part [lrange $done 1 end] {
+      set copy [odb::dbInst_create $block [$inst getMaster] ${name}_$index]
+      set net [odb::dbNet_create $block [[[$inst findITerm GCLK] getNet] getName]_$index]
+      foreach pin {CLK ENA SE} {
+        set source [[$inst findITerm $pin] getNet]
+        if {$source eq "NULL"} {
+          error "clock gate $name has no net on $pin"
+        }
+        [$copy findITerm $pin] connect $source
       }
-      [$copy findITerm $pin] connect $source
+      [$copy findITerm GCLK] connect $net
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr index
     }
-    [$copy findITerm GCLK] connect $net
-    foreach sink [lrange $sorted [expr {[llength $sorted] / 2}] end] {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    puts $report [format "gate %s split: %d registers over %.1f x %.1f um, %.1f fF" $name [llength $sinks] $width \
-      $height $load]
+    puts $report [format "gate %s split in %d: %d registers, %s" $name [llength $done] [llength $sinks] \
+      [join [lmap part $done {format "%d at %.1f fF" [llength $part] [lindex [register_load $part] 0]}] ", "]]
   }
 }
-split_gates $report 40.0
+split_gates $report 25.0
 
 set gates [place_gates $report]
 detailed_placement

@@ -120,3 +120,22 @@ floor, and rerouted 172 nets::
 
 Its sign-off: SIGNOFF FAIL nolina_vrs_eco, 29 checks pass, setup +15.9 ps (SS), hold +6.5 ps (FF), 76.385 mW; it
 fails only on the clock slew (87.5 ps at TT, 124 pins), which the ECO does not touch, and on record; ir open (tool).
+
+Run 63: gates split to 25 fF
+----------------------------
+
+Run 63 (branch commit 87e1588, merged) halves each gate's registers at the longer side of their box until each part
+is below 25 fF, and the route stage no longer buffers registers on gate leaves. The payload's gates went to three or
+four copies each, and five more gates (the CSR scratch, allocation, mask beat and write, register port's held data)
+to two, 102 gates in all. At the tree stage it put in 1,529 hold buffers (run 62: 2,260; release 1.1: 1,292); at
+global route the repaired setup was -10.6 ps on ``scan_out[26]`` from ``u_lane3``, and after routing and the repair
+round the flow read +6.3 ps and +3.2 ps. Sign-off::
+
+   power_mw=76.319 setup_slack_ns=0.010163 hold_slack_ns=0.004888
+   FAIL  slack        36 of 37 items passed
+           fail pending/hold/*: nothing fails under the pending row nolina_vrs:slack:hold/*: remove the row
+   FAIL  clocks       16 of 17 items passed
+           fail pending/slew/*: nothing fails under the pending row nolina_vrs:clocks:slew/*: remove the row
+
+Timing and every clock rule pass, and the two rows are removed. Hold at FF is 0.1 ps under the +5 ps kept in hand
+before the top's ECO, which repairs to 6 ps.

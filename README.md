@@ -53,17 +53,18 @@ macros at 54%: the lane is 100 x 87 um (the locked die area of 8,700 um2 binds; 
 31.5 um, and the L's box 430.06 x 182.25 um (78,378 um2).
 
 Not done yet: no single `make signoff` of the release commit has passed. The lane is signed off (runs 59 and 61); the
-top's tree took three attempts (`runs/top_clock_gating_tree.rst`), and the third, run 62, is the one whose sign-off
-figures are below where they exist. `signoff/pending` lists what stays open.
+top's tree took four attempts (`runs/top_clock_gating_tree.rst`), and the fourth, run 63, met timing and the clock
+rules at the top's own sign-off. `signoff/pending` lists what stays open.
 
 | Level or check | Release 1.2 | Run |
 |---|---|---|
 | nolina_lane | SIGNOFF PASS, 28 checks: setup +23.8 ps SS, hold +8.1 ps FF, 17.465 mW (limit 18.2) | 61, recorded |
 | nolina_lane_eco | SIGNOFF PASS, 29 checks: IR 0.447% (0.635% before; 4 hot spots cleared by 15 clock cells moved and 8 strap pairs), setup +24.1 ps, hold +9.4 ps, 17.469 mW | 61, recorded |
-| nolina_vrs | SIGNOFF FAIL, 27 checks pass: setup +4.5 ps SS, hold -10.3 ps FF (29 scan shift paths between payload leaves), clock slew 87.4 ps at TT against 60 (122 pins on the payload gates' second copies), 76.39 mW (limit 81.5); record fails against release 1.1's figures; ir open (tool). Run 59's top, without balanced leaves: setup -31.8 ps, hold -27.2 ps, slew 120.2 ps, port skew 79.8 ps, 76.16 mW | 62, 59 |
-| nolina_vrs_eco | SIGNOFF FAIL, 29 checks pass: setup +15.9 ps SS, hold +6.5 ps FF, 76.385 mW; fails only on the clock slew (87.5 ps at TT, 124 pins) and record; ir open (tool). 57 cells added, 21 resized, 172 nets rerouted; the first ECO attempt stopped in `repair_clock_sinks` (`invalid command name NULL`), which now skips pins without a net and leaves gate leaves alone | 62 |
+| nolina_vrs | run 63 (gates split to 25 fF, no per-register buffers on gate leaves): setup +10.2 ps SS, hold +4.9 ps FF, clock slew and port skew pass, 76.319 mW (limit 81.5); 27 checks pass, and the run failed only on the pending rows of slew and hold, which nothing failed under any more and which are now removed; record open against release 1.1's figures, ir open (tool). Run 62: setup +4.5, hold -10.3, slew 87.4 ps; run 59: setup -31.8, hold -27.2, slew 120.2 ps, port skew 79.8 ps | 63, 62, 59 |
+| nolina_vrs_eco | run 62: SIGNOFF FAIL, 29 checks pass: setup +15.9 ps SS, hold +6.5 ps FF, 76.385 mW; fails only on the clock slew (87.5 ps at TT, 124 pins) and record; ir open (tool). 57 cells added, 21 resized, 172 nets rerouted; the first ECO attempt stopped in `repair_clock_sinks` (`invalid command name NULL`), which now skips pins without a net and leaves gate leaves alone. Run 63's ECO was started at the end of the session | 62 |
+| Top's final checks after run 62's ECO | flat timing func: SS setup +17.6 ps, hold +17.1 ps, FF hold +6.5 ps, wakeup clocks 12.8 and 8.8 ps apart (limit 30); shift mode stops (pending); top scan, reset and BIST pass (BIST of all 34 macros, 0 failures); `make handoff` builds and its abstract check passes (430.056 x 182.25, notch free); `make test-ir` fails on one case that no longer fails (pending) | `make flat-timing`, `dft`, `handoff`, `test-ir` |
 | Top's own checks on run 62 before its ECO | floorplan targets pass; clock balance: top registers 272.4 ps, lanes' 262.1 ps, 10.3 apart (limit 30); 99.0% of 2,141 flops behind 74 gates; idle power 0.866 mW against release 1.1's 2.656 (32.6%, limit 50%); flat timing passes at SS and fails on the top's hold at FF; SLVT 14.6% (limit 32%); IR in context 1.03% VDD and 1.36% VSS for the whole block (limit 2.4%), the top's cells 0.82% and 1.10% (limit 1.7%) | `make check-final`, `clock-report`, `clock-gating`, `idle-power`, `flat-timing`, `ir-context` |
-| Flops behind a clock gate | lane 2,177 of 2,187 (99.5%, 98 gates, limit 90%); top 2,120 of 2,141 in its synthesized netlist (99.0%, limit 80%, 58 gates; the flow splits the 16 payload gates in two) | `make clock-gating`, lane run 61 |
+| Flops behind a clock gate | lane 2,177 of 2,187 (99.5%, 98 gates, limit 90%); top 2,120 of 2,141 (99.0%, limit 80%, 58 gates in the RTL, 74 in run 62's layout) | `make clock-gating`, lane run 61 |
 | Idle power of the cells, macros aside | lane 0.683 mW against release 1.1's 2.684 mW (25.4%, limit 50%), 250 idle cycles after reset at TT on the routed database after the ECO with sign-off's parasitics | `make idle-power`, lane run 61 |
 | Lane utilization | 54.9% routed (limit 53% to 55%), core 97.79 x 84.78 um | `make check-final`, run 61 |
 | Lane clock at SS | insertion 250.9 ps at the latest register (limit 260), skew 41.9 ps (limit 60); FF 158.9 and 38.9 ps | `make clock-report`, run 61 |
