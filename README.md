@@ -61,7 +61,7 @@ rules at the top's own sign-off. `signoff/pending` lists what stays open.
 | nolina_lane | SIGNOFF PASS, 28 checks: setup +23.8 ps SS, hold +8.1 ps FF, 17.465 mW (limit 18.2) | 61, recorded |
 | nolina_lane_eco | SIGNOFF PASS, 29 checks: IR 0.447% (0.635% before; 4 hot spots cleared by 15 clock cells moved and 8 strap pairs), setup +24.1 ps, hold +9.4 ps, 17.469 mW | 61, recorded |
 | nolina_vrs | run 63 (gates split to 25 fF, no per-register buffers on gate leaves): setup +10.2 ps SS, hold +4.9 ps FF, clock slew and port skew pass, 76.319 mW (limit 81.5); 27 checks pass, and the run failed only on the pending rows of slew and hold, which nothing failed under any more and which are now removed; record open against release 1.1's figures, ir open (tool). Run 62: setup +4.5, hold -10.3, slew 87.4 ps; run 59: setup -31.8, hold -27.2, slew 120.2 ps, port skew 79.8 ps | 63, 62, 59 |
-| nolina_vrs_eco | run 62: SIGNOFF FAIL, 29 checks pass: setup +15.9 ps SS, hold +6.5 ps FF, 76.385 mW; fails only on the clock slew (87.5 ps at TT, 124 pins) and record; ir open (tool). 57 cells added, 21 resized, 172 nets rerouted; the first ECO attempt stopped in `repair_clock_sinks` (`invalid command name NULL`), which now skips pins without a net and leaves gate leaves alone. Run 63's ECO (flow reading setup +6.5 ps, hold +8.2 ps): its sign-off passes slack and every clock rule, slew included; ir open (tool) | 62, 63 |
+| nolina_vrs_eco | run 62: SIGNOFF FAIL, 29 checks pass: setup +15.9 ps SS, hold +6.5 ps FF, 76.385 mW; fails only on the clock slew (87.5 ps at TT, 124 pins) and record; ir open (tool). 57 cells added, 21 resized, 172 nets rerouted; the first ECO attempt stopped in `repair_clock_sinks` (`invalid command name NULL`), which now skips pins without a net and leaves gate leaves alone. Run 63's ECO (flow reading setup +6.5 ps, hold +8.2 ps): its sign-off: 30 checks pass, setup +10.5 ps SS, hold +8.6 ps FF, 76.32 mW, slew included; it failed only on record (the run's checkout lacked the record row now pending), ir open (tool) | 62, 63 |
 | Top's final checks after run 62's ECO | flat timing func: SS setup +17.6 ps, hold +17.1 ps, FF hold +6.5 ps, wakeup clocks 12.8 and 8.8 ps apart (limit 30); shift mode stops (pending); top scan, reset and BIST pass (BIST of all 34 macros, 0 failures); `make handoff` builds and its abstract check passes (430.056 x 182.25, notch free); `make test-ir` fails on one case that no longer fails (pending) | `make flat-timing`, `dft`, `handoff`, `test-ir` |
 | Top's own checks on run 62 before its ECO | floorplan targets pass; clock balance: top registers 272.4 ps, lanes' 262.1 ps, 10.3 apart (limit 30); 99.0% of 2,141 flops behind 74 gates; idle power 0.866 mW against release 1.1's 2.656 (32.6%, limit 50%); flat timing passes at SS and fails on the top's hold at FF; SLVT 14.6% (limit 32%); IR in context 1.03% VDD and 1.36% VSS for the whole block (limit 2.4%), the top's cells 0.82% and 1.10% (limit 1.7%) | `make check-final`, `clock-report`, `clock-gating`, `idle-power`, `flat-timing`, `ir-context` |
 | Flops behind a clock gate | lane 2,177 of 2,187 (99.5%, 98 gates, limit 90%); top 2,120 of 2,141 (99.0%, limit 80%, 58 gates in the RTL, 74 in run 62's layout) | `make clock-gating`, lane run 61 |

@@ -134,4 +134,4 @@ area without fill and taps.
 | 62 | nolina_vrs | ECO with repair_clock_sinks off gate leaves (57 cells added, 21 resized, 172 nets rerouted): sign-off FAIL only on clocks (slew 87.5 ps at TT) and record; ir open (tool); 76.385 mW | 15.9 | | | 6.5 | | 0 | 2353.9 | top_clock_gating_tree.rst |
 | 63 | nolina_vrs | 87e1588 (split-trial): gates split to 25 fF (102 gates), from the tree on run 61's lanes: 1,529 hold buffers at the tree stage, global_route repaired (scan_out[26] from u_lane3 the worst) | -10.6 | -10.6 | 14.1 | 7.1 | 0 | | | top_clock_gating_tree.rst |
 | 63 | nolina_vrs | sign-off: slack and clocks pass (failed only on the two pending rows with nothing under them); record open, ir open (tool); 76.319 mW | 10.2 | | | 4.9 | | 0 | 2285.9 | top_clock_gating_tree.rst |
-| 63 | nolina_vrs | ECO (flow: setup +6.5 ps, hold +8.2 ps): sign-off passes slack and clocks (slew included); ir open (tool) | 6.5 | 0 | 16.3 | 8.2 | | | | top_clock_gating_tree.rst |
+| 63 | nolina_vrs | ECO: sign-off FAIL only on record (30 checks pass, slew included), ir open (tool), 76.32 mW | 10.5 | | | 8.6 | | | | top_clock_gating_tree.rst |
