@@ -29,10 +29,21 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # test pins by mode
 # the flow reads this file without a mode and leaves both free, so that hold repair sees the shift paths too
-if {$signoff_session} {
-  set test_value [dict get {func 0 shift 1} $mode]
-  set_case_analysis $test_value [get_ports scan_en]
-  set_case_analysis $test_value [get_ports test_mode]
+if {$signoff_session && $mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$signoff_session && $mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  # in shift mode scan_en is held at 1 on the scan flops' own SE pins rather than at the port: with SE at 1 the
+  # timer (OpenSTA 3.1) takes the clock gate's statetable for a constant output and disables its CLK to GCLK arc,
+  # which leaves every gated register unclocked in this mode; the gates' SE pins are left free, so each gate passes
+  # the clock with the arcs that the functional mode times, as it does with scan_en at 1
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  if {[llength $scan_flops] == 0} {
+    error "shift mode: no scan flops in the design"
+  }
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 }
 
 # drivers and loads

@@ -42,7 +42,9 @@ The kit has one set of extraction rules, so the three SPEF files of a level hold
 differ only in their cell libraries.
 
 Each SDC is written after ``constraints/LEVEL.sdc`` is read with its mode set, as sign-off reads it. It holds the case
-analysis on ``scan_en`` and ``test_mode``, propagated clocks, and times in ps. Every port budget is referenced with
+analysis on ``scan_en`` and ``test_mode`` (in ``shift`` on ``test_mode`` and on the SE pin of every scan flop, with the
+clock gates' SE pins left free: with SE held at 1, OpenSTA 3.1 takes the ICG's output for a constant and leaves every
+gated register unclocked), propagated clocks, and times in ps. Every port budget is referenced with
 ``-reference_pin`` to the clock pin of the register whose clock arrival is nearest the level's mean, so that it counts
 from where the level's registers are clocked rather than from the clock port. The flow's own relaxations of
 ``scan_en`` and ``test_mode`` are not in it.

@@ -219,6 +219,14 @@ BIST. By then every lane is out of reset and a full final-beat window has passed
 ``nolina_clock_gate`` wrapper, with the test enable on ``scan_en``. ``test_mode`` holds the macros' read and write
 enables low, so that scan capture leaves their contents alone.
 
+Timing holds ``scan_en`` and ``test_mode`` at 0 in ``func`` by case analysis on the ports. In ``shift`` it holds
+``test_mode`` at 1 on the port and ``scan_en`` at 1 on the SE pin of every scan flop, and leaves the clock gates' SE
+pins free. With SE held at 1 on an ICG, OpenSTA 3.1 (the timer of the flow and of sign-off) takes the statetable's
+output for a constant and disables the gate's CLK to GCLK arc, so every gated register is unclocked in that mode: on
+the lane's scan netlist of the release 1.2 freeze, the shift mode timed 176 hold endpoints with the case on the port
+and 3,923 with it on the scan flops (3,841 in ``func``). A free SE lets the gate pass the clock through the arcs that
+``func`` times, which is what an open gate does.
+
 Clock gating
 ~~~~~~~~~~~~
 

@@ -88,10 +88,16 @@ foreach check {max min} {
 set wakeup {}
 foreach lane {0 1 2 3} {
   set path_ends [find_timing_paths -through [get_pins u_lane$lane/cov_groups*] -path_delay max -group_path_count 1]
-  if {[llength $path_ends] != 1} {
+  if {[llength $path_ends] == 0} {
     error "lane $lane: no wakeup path through u_lane$lane/cov_groups"
   }
+  # one path a path group: the worst of them
   set path_end [lindex $path_ends 0]
+  foreach candidate $path_ends {
+    if {[$candidate slack] < [$path_end slack]} {
+      set path_end $candidate
+    }
+  }
   # the path's pins run from the endpoint back through the launch register to the clock port
   set launch_pin ""
   foreach pin [[$path_end path] pins] {
