@@ -90,8 +90,9 @@ flat-timing:
 	done; done; \
 	[ $$failed -eq 0 ]
 
-# the flat timing check must fail on a clock that no path meets, and on grant registers clocked late
-FLAT_CASES = flat_tight_clock:setup flat_late_grant_clock:clock.difference
+# the flat timing check must fail on a clock that no path meets, on grant registers clocked late, and on gated
+# registers that the case analysis leaves unclocked
+FLAT_CASES = flat_tight_clock:setup flat_late_grant_clock:clock.difference flat_scan_en_port:without.a.clock.arrival
 
 test-flat:
 	@mkdir -p $(SIGNOFF_DIR)/flat

@@ -65,6 +65,25 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts $channel [format "setup_worst_slack_ps %.1f" $setup]
 puts $channel [format "hold_worst_slack_ps %.1f" $hold]
 
+# every register's clock pin has a clock arrival in this mode: a clock gate whose clock arc the case analysis
+# disables leaves its registers unclocked, and their paths drop out of both figures above without a word
+set register_clocks [all_registers -edge_triggered -clock_pins]
+set unclocked {}
+foreach pin $register_clocks {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts $channel [format "register_clock_pins %d without_arrival %d" [llength $register_clocks] [llength $unclocked]]
+if {[llength $register_clocks] == 0 || [llength $unclocked]} {
+  set message [format "%d of %d register clock pins without a clock arrival, %s among them" \
+    [llength $unclocked] [llength $register_clocks] [lindex $unclocked 0]]
+  puts $channel "FAIL $message"
+  close $channel
+  error $message
+}
+
 # worst path of each check, by its ends
 foreach check {max min} {
   set worst ""
