@@ -46,11 +46,13 @@ if {$signoff_session && $mode eq "shift"} {
   # timer (OpenSTA 3.1) takes the clock gate's statetable for a constant output and disables its CLK to GCLK arc,
   # which leaves every gated register unclocked in this mode; the gates' SE pins are left free, so each gate passes
   # the clock with the arcs that the functional mode times, as it does with scan_en at 1
+  # a netlist before scan insertion (the top's early run on its synthesis netlist) has no scan flop to hold
   set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-  if {[llength $scan_flops] == 0} {
-    error "shift mode: no scan flops in the design"
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  } else {
+    puts "shift mode: no scan flops, so scan_en is held nowhere (a netlist before scan insertion)"
   }
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 }
 
 # drivers and loads
