@@ -46,6 +46,9 @@ Change
 Both constraint files now hold ``test_mode`` at 1 on its port and ``scan_en`` at 1 on the SE pin of every scan flop
 in ``shift``, and leave the clock gates' SE pins free, so each gate passes the clock through the arcs that ``func``
 times. ``func`` is unchanged (both ports held at 0). The flow reads the files without a mode and is unchanged too.
+A netlist before scan insertion has no scan flop to hold, so there ``scan_en`` is held nowhere; the top's early
+sign-off run in CI reads its synthesis netlist, and it stopped on the first form of the change, which raised an error
+there (``shift mode: no scan flops in the design``), before it passed with this one.
 
 ``scripts/flat_timing.tcl`` now fails when any register clock pin has no clock arrival in the mode it times, and its
 case ``tests/cases/flat_scan_en_port.tcl`` (the case on the port, as before) must fail it (``make test-flat``). The
