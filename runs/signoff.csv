@@ -9,13 +9,13 @@ nolina_lane,cell_area_um2,2257.47
 nolina_lane,core_area_um2,8290.98
 nolina_lane,die_area_um2,8700
 nolina_lane,excepted_endpoints,0
-nolina_lane,exceptions,2
+nolina_lane,exceptions,4
 nolina_lane,hold_slack_ns,0.008058
 nolina_lane,period_ns,1.111
 nolina_lane,power_mw,17.4651
 nolina_lane,setup_slack_ns,0.023823
 nolina_lane,synth_cells,16265
-nolina_lane,timed_endpoints,12056
+nolina_lane,timed_endpoints,12154
 nolina_lane,wire_length_um,138361
 nolina_lane_eco,bench_chain_latency_cycles,4
 nolina_lane_eco,bench_cycles,2786
@@ -27,13 +27,13 @@ nolina_lane_eco,cell_area_um2,2258.63
 nolina_lane_eco,core_area_um2,8290.98
 nolina_lane_eco,die_area_um2,8700
 nolina_lane_eco,excepted_endpoints,0
-nolina_lane_eco,exceptions,2
+nolina_lane_eco,exceptions,4
 nolina_lane_eco,hold_slack_ns,0.009396
 nolina_lane_eco,period_ns,1.111
 nolina_lane_eco,power_mw,17.4694
 nolina_lane_eco,setup_slack_ns,0.024085
 nolina_lane_eco,synth_cells,16265
-nolina_lane_eco,timed_endpoints,12056
+nolina_lane_eco,timed_endpoints,12154
 nolina_lane_eco,wire_length_um,138416
 nolina_vrs,bench_chain_latency_cycles,4
 nolina_vrs,bench_cycles,2786
