@@ -13,10 +13,10 @@ The lane partition, routed (cell outlines grey, macro obstructions blue, M6 supp
 
 ![Top layout: the four lanes in the long leg, the spine with the mask macros between lanes 1 and 2, the strip along the lanes' north edges and the short leg](doc/images/nolina_vrs.png)
 
-The top after its ECO stage (`make images` on release run 54's build): the lanes
+The top after its ECO stage (`make images` on run 64's build, the release 1.2 candidate of 06ee80f): the lanes
 as their abstracts, the two mask macros in blue, the 32 um strip outlined, the band of port buffers along the south
 edge, and the top's own cells shaded by the share of each 2 um bin that they cover (fill and taps aside, rows in light
-grey). The IR maps in `doc/images` are from release run 54 (`make ir-maps`): the lane before
+grey). The IR maps in `doc/images` are from run 64 (`make ir-maps`): the lane before
 (`nolina_lane_before_eco_ir_*.png`) and after its ECO (`nolina_lane_ir_*.png`), the top with the lanes' abstracts
 before and after its ECO (`nolina_vrs_before_eco_ir_*.png`, `nolina_vrs_ir_*.png`), and the top with the lanes' grids
 and cells in place (`nolina_vrs_context_ir_*.png`).
@@ -42,7 +42,7 @@ The command feeds each lane's whole current at one terminal in the lane's middle
 node's spreading drop, listed in `signoff/pending` with a 'tool:' reason; `make ir-context`, which puts the lanes'
 grids and cells in place, stands in for it.
 
-## Release 1.2: clock gating throughout (in progress)
+## Release 1.2: clock gating throughout
 
 Release 1.2 puts nearly every flop behind a clock gate, since release 1.1 clocked about two thirds of the block's
 flops on every edge, also with no instruction in flight (the slots' state, which changes in fewer than 2% of the
@@ -52,29 +52,43 @@ enables and the free registers are in the specification's section on clock gatin
 macros at 54%: the lane is 100 x 87 um (the locked die area of 8,700 um2 binds; 54% would need 88.1 um), the strip
 31.5 um, and the L's box 430.06 x 182.25 um (78,378 um2).
 
-Not done yet: no single `make signoff` of the release commit has passed. The lane is signed off (runs 59 and 61); the
-top's tree took four attempts (`runs/top_clock_gating_tree.rst`), and the fourth, run 63, met timing and the clock
-rules at the top's own sign-off. `signoff/pending` lists what stays open.
+The release candidate of 06ee80f (run 64, a clean `make signoff`, empty build, 8 threads) found that the shift
+mode's case analysis of `scan_en` at the port had left every gated register unclocked in that mode since gating
+began (`runs/shift_mode_clock_gates.rst`); with the case on the scan flops' SE pins, the top's register-port gates
+on `reg_clk` then saw the clk-referenced `scan_en` as a crossing, and their SE checks are now disabled as the
+constant would disable them. The lane's record moved with it (exceptions 2 to 4, timed endpoints 12,056 to 12,154)
+and was recorded from run 64's lane. Release run 65 is a clean `make signoff` of de25de1 with an empty build at 8
+threads (`runs/release_65.rst`).
 
 | Level or check | Release 1.2 | Run |
 |---|---|---|
-| nolina_lane | SIGNOFF PASS, 28 checks: setup +23.8 ps SS, hold +8.1 ps FF, 17.465 mW (limit 18.2) | 61, recorded |
-| nolina_lane_eco | SIGNOFF PASS, 29 checks: IR 0.447% (0.635% before; 4 hot spots cleared by 15 clock cells moved and 8 strap pairs), setup +24.1 ps, hold +9.4 ps, 17.469 mW | 61, recorded |
-| nolina_vrs | run 63 (gates split to 25 fF, no per-register buffers on gate leaves): setup +10.2 ps SS, hold +4.9 ps FF, clock slew and port skew pass, 76.319 mW (limit 81.5); 27 checks pass, and the run failed only on the pending rows of slew and hold, which nothing failed under any more and which are now removed; record open against release 1.1's figures, ir open (tool). Run 62: setup +4.5, hold -10.3, slew 87.4 ps; run 59: setup -31.8, hold -27.2, slew 120.2 ps, port skew 79.8 ps | 63, 62, 59 |
-| nolina_vrs_eco | run 62: SIGNOFF FAIL, 29 checks pass: setup +15.9 ps SS, hold +6.5 ps FF, 76.385 mW; fails only on the clock slew (87.5 ps at TT, 124 pins) and record; ir open (tool). 57 cells added, 21 resized, 172 nets rerouted; the first ECO attempt stopped in `repair_clock_sinks` (`invalid command name NULL`), which now skips pins without a net and leaves gate leaves alone. Run 63's ECO (flow reading setup +6.5 ps, hold +8.2 ps): its sign-off: 30 checks pass, setup +10.5 ps SS, hold +8.6 ps FF, 76.32 mW, slew included; it failed only on record (the run's checkout lacked the record row now pending), ir open (tool) | 62, 63 |
-| Top's final checks after run 62's ECO | flat timing func: SS setup +17.6 ps, hold +17.1 ps, FF hold +6.5 ps, wakeup clocks 12.8 and 8.8 ps apart (limit 30); shift mode stops (pending); top scan, reset and BIST pass (BIST of all 34 macros, 0 failures); `make handoff` builds and its abstract check passes (430.056 x 182.25, notch free); `make test-ir` fails on one case that no longer fails (pending) | `make flat-timing`, `dft`, `handoff`, `test-ir` |
-| Top's own checks on run 62 before its ECO | floorplan targets pass; clock balance: top registers 272.4 ps, lanes' 262.1 ps, 10.3 apart (limit 30); 99.0% of 2,141 flops behind 74 gates; idle power 0.866 mW against release 1.1's 2.656 (32.6%, limit 50%); flat timing passes at SS and fails on the top's hold at FF; SLVT 14.6% (limit 32%); IR in context 1.03% VDD and 1.36% VSS for the whole block (limit 2.4%), the top's cells 0.82% and 1.10% (limit 1.7%) | `make check-final`, `clock-report`, `clock-gating`, `idle-power`, `flat-timing`, `ir-context` |
-| Flops behind a clock gate | lane 2,177 of 2,187 (99.5%, 98 gates, limit 90%); top 2,120 of 2,141 (99.0%, limit 80%, 58 gates in the RTL, 74 in run 62's layout) | `make clock-gating`, lane run 61 |
-| Idle power of the cells, macros aside | lane 0.683 mW against release 1.1's 2.684 mW (25.4%, limit 50%), 250 idle cycles after reset at TT on the routed database after the ECO with sign-off's parasitics | `make idle-power`, lane run 61 |
-| Lane utilization | 54.9% routed (limit 53% to 55%), core 97.79 x 84.78 um | `make check-final`, run 61 |
-| Lane clock at SS | insertion 250.9 ps at the latest register (limit 260), skew 41.9 ps (limit 60); FF 158.9 and 38.9 ps | `make clock-report`, run 61 |
-| SLVT share | lane 9.3% (limit 32%) | `make check-final`, run 61 |
-| Lane scan, reset and BIST on the final netlist | pass: 8 chains of 273 and 274, no control output unknown after reset, BIST of its 8 macros with 0 failures | `make dft`, run 61 |
-| Mutants | lane 27 of 30 and 19 of 20 in control, top 29 of 30 and 19 of 20; survivors with their reasons in `runs/bench_mutants.rst` | sign-off, run 59 |
+| nolina_lane | SIGNOFF PASS, 29 checks: setup +23.8 ps SS, hold +8.1 ps FF, 17.465 mW (limit 18.2; release 1.1 18.63) | 65 |
+| nolina_lane_eco | SIGNOFF PASS, 30 checks: IR 0.447% (0.635% before; 4 hot spots cleared by 15 clock cells moved and 8 strap pairs), setup +24.1 ps, hold +9.4 ps, 17.469 mW | 65 |
+| nolina_vrs | run 64's database with de25de1's constraints (`--only slack,sdc,constrained,exceptions`): setup +10.2 ps SS, hold +4.9 ps FF (0.1 ps under the +5 kept in hand); run 64's full sign-off: 76.319 mW (limit 81.5; release 1.1 82.89), 27 checks pass, clock slew and port skew among them, ir open (tool), record open; release run 65 pending | 64 |
+| nolina_vrs_eco | run 64: 2 cells added, 2 resized, 1 clock cell moved, 38 nets rerouted; 76.32 mW, 28 checks pass; its slack failed only on the shift crossing that de25de1 fixes; release run 65 pending | 64 |
+| Flat timing, top with four lanes, after the ECOs | func: SS setup +13.6 ps, hold +16.3 ps; FF hold +8.6 ps; shift: SS setup +473.5 ps, hold +16.3 ps; FF hold +8.6 ps; every register clock pin clocked in both modes (10,923); wakeup clocks 24.1 ps (SS) and 14.6 ps (FF) apart (limit 30) | 64, `make flat-timing` |
+| Flops behind a clock gate | lane 2,177 of 2,187 (99.5%, 98 gates, limit 90%); top 2,120 of 2,141 (99.0%, 102 gates in the layout, 58 in the RTL, limit 80%) | 64, `make clock-gating` |
+| Idle power of the cells, macros aside | lane 0.683 mW against release 1.1's 2.684 mW (25.4%, limit 50%); top 0.892 mW against 2.656 mW (33.6%), 250 idle cycles after reset at TT on the routed databases after the ECOs with sign-off's parasitics | 64, `make idle-power` |
+| Utilization and outline | lane 54.9% routed (limit 53% to 55%), core 97.79 x 84.78 um in a die of 100 x 87 um (8,700 um2, limit 8,700); top box 430.06 x 182.25 um (78,378 um2, limit 78,500), top cells over 11.6% of the free area | 64, `make check-final` |
+| Clocks | lane at SS: insertion 250.9 ps at the latest register (limit 260), skew 41.9 ps (limit 60); FF 158.9 and 38.9 ps. Top: the lanes' clock pins within 4.7 ps (SS) and 5.4 ps (FF), the top's registers 16.5 ps (SS) and 10.3 ps (FF) from the lanes' (limit 30) | 64, `make clock-report` |
+| SLVT share | lane 9.3%, top 15.2% (limit 32%) | 64, `make check-final` |
+| IR in context | whole block 1.026% VDD and 1.354% VSS (limit 2.4%), the top's own cells 1.020% and 1.092% (limit 1.7%) at 6.18 mW of top cells and 65.03 mW of lanes; the command's own top figure 2.18% and 2.29% at the lanes' single terminals (tool) | 64, `make ir-context` |
+| Scan, reset and BIST on the final netlists | lane: 8 chains of 273 and 274, no control output unknown after reset, BIST of its 8 macros with 0 failures; top: 41 chains with the lanes' (8 of its own on `clk` of 257 and 258, one of 78 on `reg_clk`), BIST of all 34 macros through the register port, 0 failures | 64, `make dft` |
+| Hand-off | `make handoff` builds 22 files and its abstract check passes (430.056 x 182.25 um, 0 obstructions in the notch) | 64 |
+| IR check's cases | `make test-ir`: 4 passed, 0 failed (twice and four times the top's power fail on the top's share) | 64 |
+| Mutants | lane 27 of 30 and 19 of 20 in control, top 29 of 30 and 19 of 20; survivors with their reasons in `runs/bench_mutants.rst` | sign-off |
 
-Lane power by kind of cell after the ECO (run 61, `make power-breakdown` on the sign-off table, release 1.1's run 54
-in brackets): clock tree 1.13 mW (1.58), of it 0.54 in the 98 gates; flops 2.35 (3.09); other logic 1.94 (1.96);
-port and repair buffers 0.86 (0.80); hold buffers 0.38 (0.36); macros 10.81 with the specification's 9.6 (10.83).
+Power by kind of cell after the ECOs (`make power-breakdown` on the sign-off tables of run 64, release 1.1's run 54
+in brackets), in mW. Lane: clock tree 1.13 (1.58), of it 0.54 in the 98 gates; flops 2.35 (3.09); other logic 1.94
+(1.96); port and repair buffers 0.86 (0.80); hold buffers 0.38 (0.36); macros 10.81 with the specification's 9.6
+(10.83). Top's own cells: port buffers 2.03 (2.03); clock tree 0.88 (1.64), of it 0.23 in the 102 gates; flops 0.76
+(1.65); repair buffers 0.34 (0.51); other logic 0.47 (0.55); hold buffers 0.12 (0.12); mask macros 1.6 by the
+specification.
+
+Not done yet: release run 65 had built and signed off the lanes (SIGNOFF PASS, 29 and 30 checks) and was building
+the top when this was written. `signoff/pending` lists what stays open: the 'tool:' IR rows, the top's record
+(its figures are recorded from the release run's build after it), the top's hold before its ECO (+4.9 ps) and the
+release run itself.
 
 ## Targets and measured results of release 1.1
 
@@ -117,6 +131,14 @@ RTL freeze: release 1.2 froze the clock-gated RTL at commit d26fc1b (the lane's 
 last change), for the idle clock power that release 1.1 left (`runs/clock_gating_idle_power.rst`) and the breakdown
 in `runs/power_recovery.rst`. Releases 1.0 and 1.1 used the freeze of commit 1cb8a7d. Later changes to the RTL or
 the tests go through the ECO stage as patches in `eco/`.
+
+Closed in release 1.2 (runs 61, 64 and 65): clock gating throughout (99.5% of a lane's flops, 99.0% of the top's);
+both power limits again (lane 17.47 mW against 18.2, block 76.32 mW against 81.5); both die areas (8,700 and 78,378
+um2); the lane's utilization at 54.9%; idle power at 25.4% (lane) and 33.6% (top) of release 1.1's; the top's ECO
+without setup given away; timing in shift mode with the gated registers clocked. A weakness that stays: the sign-off
+command's shift mode reported no unclocked register while the gates' clock arcs were disabled (its
+`check_setup` and the clock pins' `clocks` property both still named `clk`), so only the project's flat timing check
+would catch that again, and only after routing.
 
 Closed in release 1.1: both power limits (lane 18.63 mW, block 82.89 mW); the lane before and after its ECO (SIGNOFF
 PASS); the top's output setup and hold margin, once the flow timed its port budgets against sign-off's reference

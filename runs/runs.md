@@ -135,3 +135,6 @@ area without fill and taps.
 | 63 | nolina_vrs | 87e1588 (split-trial): gates split to 25 fF (102 gates), from the tree on run 61's lanes: 1,529 hold buffers at the tree stage, global_route repaired (scan_out[26] from u_lane3 the worst) | -10.6 | -10.6 | 14.1 | 7.1 | 0 | | | top_clock_gating_tree.rst |
 | 63 | nolina_vrs | sign-off: slack and clocks pass (failed only on the two pending rows with nothing under them); record open, ir open (tool); 76.319 mW | 10.2 | | | 4.9 | | 0 | 2285.9 | top_clock_gating_tree.rst |
 | 63 | nolina_vrs | ECO: sign-off FAIL only on record (30 checks pass, slew included), ir open (tool), 76.32 mW | 10.5 | | | 8.6 | | | | top_clock_gating_tree.rst |
+| 64 | nolina_lane | release candidate of 06ee80f (clean checkout, empty build, 8 threads): the lane of runs 59 and 61 again; sign-off FAIL on record alone (exceptions 2 to 4, timed endpoints 12,056 to 12,154, from the shift mode's case analysis on the scan flops); recorded with --record from this build | 23.8 | 0 | | 8.1 | | 0 | 2257.5 | shift_mode_clock_gates.rst |
+| 64 | nolina_vrs | the top of run 63 again (global route -10.6 ps SS repaired, hold 7.1 ps FF); sign-off FAIL on slack (shift setup -3.50 ns: scan_en into the register port's gates on reg_clk, seen as a clk to reg_clk crossing) and levels (the lane's record); 76.319 mW; with de25de1's constraints the same database passes slack at +10.2 / +4.9 ps; ECO: 2 cells added, 2 resized, 38 nets rerouted; project checks all pass (flat timing in both modes, idle power 0.892 mW, IR in context, dft, handoff, test-ir) | 10.2 | | | 4.9 | | 0 | 2285.9 | shift_mode_clock_gates.rst |
+| 64 | nolina_lane | a clean run of 9898f75 (the lane's new record), stopped after the lanes passed sign-off (SIGNOFF PASS, 29 and 30 checks) once run 64's top showed the shift crossing | 23.8 | | | 8.1 | | 0 | 2257.5 | |
