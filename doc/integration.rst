@@ -183,7 +183,7 @@ each instance in their place. Both macro views are typical only (0.7 V, 25 C) an
      - the same
 
 Every power and IR figure rests on these macro figures and is an estimate. The macros' share of the block's
-82.89 mW is 40.0 mW by the specification.
+76.32 mW is 40.0 mW by the specification.
 
 .. list-table::
    :header-rows: 1
@@ -192,17 +192,18 @@ Every power and IR figure rests on these macro figures and is an estimate. The m
      - Value
      - Run
    * - power in the virus window
-     - lane 18.63 mW (macros 10.83 mW with their leakage and pin switching), block 82.89 mW
-     - lane and top sign-off, release run 54
+     - lane 17.47 mW (macros 10.81 mW with their leakage and pin switching), block 76.32 mW (release 1.1: 18.63
+       and 82.89 mW)
+     - lane and top sign-off after the ECOs, run 64
    * - lane drop, alone
-     - 0.54% (3.76 mV) before its ECO, 0.44% (3.05 mV) after it
-     - lane sign-off before and after its ECO, release run 54
+     - 0.63% (4.44 mV) before its ECO, 0.45% (3.13 mV) after it
+     - lane sign-off before and after its ECO, run 64
    * - top drop, sign-off
-     - 2.05% on VDD and 2.14% on VSS at the lanes' single terminals (the sign-off command's model)
-     - top sign-off, release run 54
+     - 2.18% on VDD and 2.29% on VSS at the lanes' single terminals (the sign-off command's model)
+     - top sign-off after its ECO, run 64
    * - whole block, lanes' grids in place
-     - 1.04% on VDD and 1.31% on VSS, and 1.04% and 1.10% in the top's own cells
-     - ``make ir-context``, release run 54
+     - 1.03% on VDD and 1.35% on VSS, and 1.02% and 1.09% in the top's own cells
+     - ``make ir-context``, run 64
 
 The sign-off command feeds each hardened lane's whole current at one terminal in the lane's middle, so its top figure
 is that node's spreading drop. ``make ir-context`` puts the lanes' grids and cells in place and stands in for it.
@@ -213,9 +214,10 @@ Clocks and resets
 ``clk`` enters on the strip's north edge above the spine and feeds a trunk to the four lanes' clock pins, balanced so
 that the top's own registers are clocked where the lanes' registers are. ``reg_clk`` is asynchronous to ``clk`` and
 reaches only the register port's front end. The insertion delays below are from ``make clock-report`` on the routed
-levels of release run 54 (release 1.1), and from the lane's views, at the mean register unless stated.
-The top's registers sit 9.4 ps after the middle of the lanes' earliest and latest register at SS and 5.7 ps before it
-at FF.
+levels of run 64 (release 1.2's candidate of 06ee80f, whose layout release run 65 builds again), and from the
+lane's views, at the mean register unless stated. Since release 1.2 nearly every register is clocked through a clock
+gate, which counts in its insertion. The top's registers sit 16.5 ps after the middle of the lanes' earliest and
+latest register at SS and 10.3 ps after it at FF.
 
 .. list-table::
    :header-rows: 1
@@ -224,17 +226,17 @@ at FF.
      - SS
      - FF
    * - the lanes' clock pins, through the top's trunk
-     - 226.3 to 232.5 ps (6.2 ps apart)
-     - 141.9 to 148.0 ps (6.1 ps apart)
+     - 192.8 to 197.4 ps (4.7 ps apart)
+     - 122.6 to 128.0 ps (5.4 ps apart)
    * - the lanes' registers, from a lane's clock pin (lane timing model, earliest to latest)
-     - 182.5 to 229.7 ps
-     - 108.9 to 143.1 ps
+     - 177.8 to 230.9 ps
+     - 103.7 to 147.5 ps
    * - the top's own registers, from the top's port
-     - 444.1 ps (latest 482.8, skew 77.1)
-     - 264.0 ps (latest 302.1, skew 61.2)
+     - 415.9 ps (latest 448.2, skew 60.5)
+     - 261.2 ps (latest 303.1, skew 61.7)
    * - the lane's registers, lane alone with ``BUFx2_ASAP7_75t_L`` on ``clk``
-     - 229.6 ps (latest 248.9, skew 29.9)
-     - 138.2 ps (latest 154.0, skew 25.9)
+     - 232.1 ps (latest 250.9, skew 41.9)
+     - 138.0 ps (latest 158.9, skew 38.9)
 
 Both resets are asynchronous at the pins and synchronized inside. After ``rst_n`` rises, ``dsp_ready`` stays low for
 at least 4 cycles.
