@@ -64,7 +64,7 @@ threads (`runs/release_65.rst`).
 |---|---|---|
 | nolina_lane | SIGNOFF PASS, 29 checks: setup +23.8 ps SS, hold +8.1 ps FF, 17.465 mW (limit 18.2; release 1.1 18.63) | 65 |
 | nolina_lane_eco | SIGNOFF PASS, 30 checks: IR 0.447% (0.635% before; 4 hot spots cleared by 15 clock cells moved and 8 strap pairs), setup +24.1 ps, hold +9.4 ps, 17.469 mW | 65 |
-| nolina_vrs | run 64's database with de25de1's constraints (`--only slack,sdc,constrained,exceptions`): setup +10.2 ps SS, hold +4.9 ps FF (0.1 ps under the +5 kept in hand); run 64's full sign-off: 76.319 mW (limit 81.5; release 1.1 82.89), 27 checks pass, clock slew and port skew among them, ir open (tool), record open; release run 65 pending | 64 |
+| nolina_vrs | SIGNOFF OPEN, 29 checks pass: setup +10.2 ps SS, hold +4.9 ps FF (0.1 ps under the +5 kept in hand), clock slew and port skew pass, 76.319 mW (limit 81.5; release 1.1 82.89); open: ir (tool, 2.18% / 2.29% at the lanes' single terminals) and record (release 1.1's top figures, recorded from this build after the run) | 65 |
 | nolina_vrs_eco | run 64: 2 cells added, 2 resized, 1 clock cell moved, 38 nets rerouted; 76.32 mW, 28 checks pass; its slack failed only on the shift crossing that de25de1 fixes; release run 65 pending | 64 |
 | Flat timing, top with four lanes, after the ECOs | func: SS setup +13.6 ps, hold +16.3 ps; FF hold +8.6 ps; shift: SS setup +473.5 ps, hold +16.3 ps; FF hold +8.6 ps; every register clock pin clocked in both modes (10,923); wakeup clocks 24.1 ps (SS) and 14.6 ps (FF) apart (limit 30) | 64, `make flat-timing` |
 | Flops behind a clock gate | lane 2,177 of 2,187 (99.5%, 98 gates, limit 90%); top 2,120 of 2,141 (99.0%, 102 gates in the layout, 58 in the RTL, limit 80%) | 64, `make clock-gating` |
@@ -85,8 +85,8 @@ in brackets), in mW. Lane: clock tree 1.13 (1.58), of it 0.54 in the 98 gates; f
 (1.65); repair buffers 0.34 (0.51); other logic 0.47 (0.55); hold buffers 0.12 (0.12); mask macros 1.6 by the
 specification.
 
-Not done yet: release run 65 had built and signed off the lanes (SIGNOFF PASS, 29 and 30 checks) and was building
-the top when this was written. `signoff/pending` lists what stays open: the 'tool:' IR rows, the top's record
+Not done yet: release run 65 had signed off the lanes (SIGNOFF PASS, 29 and 30 checks) and the top (OPEN on ir and
+record) and was in the top's ECO stage when this was written. `signoff/pending` lists what stays open: the 'tool:' IR rows, the top's record
 (its figures are recorded from the release run's build after it), the top's hold before its ECO (+4.9 ps) and the
 release run itself.
 
