@@ -41,35 +41,35 @@ nolina_vrs,bench_lane_capture_bits,256
 nolina_vrs,bench_lmul2_issue_cycles,8
 nolina_vrs,bench_virus_end_ns,3050.22
 nolina_vrs,bench_virus_start_ns,2054.98
-nolina_vrs,cell_area_um2,2377.79
-nolina_vrs,core_area_um2,79771.1
-nolina_vrs,die_area_um2,79771.1
-nolina_vrs,excepted_endpoints,468
-nolina_vrs,exceptions,8
-nolina_vrs,hold_slack_ns,0.007111
+nolina_vrs,cell_area_um2,2285.88
+nolina_vrs,core_area_um2,78377.7
+nolina_vrs,die_area_um2,78377.7
+nolina_vrs,excepted_endpoints,480
+nolina_vrs,exceptions,11
+nolina_vrs,hold_slack_ns,0.004888
 nolina_vrs,max_delays_ns,1.111
 nolina_vrs,period_ns,1.111
-nolina_vrs,power_mw,82.8926
-nolina_vrs,setup_slack_ns,0.011883
-nolina_vrs,synth_cells,12381
-nolina_vrs,timed_endpoints,14328
-nolina_vrs,wire_length_um,264246
+nolina_vrs,power_mw,76.3194
+nolina_vrs,setup_slack_ns,0.010163
+nolina_vrs,synth_cells,11873
+nolina_vrs,timed_endpoints,14599
+nolina_vrs,wire_length_um,259133
 nolina_vrs_eco,bench_chain_latency_cycles,4
 nolina_vrs_eco,bench_cycles,2786
 nolina_vrs_eco,bench_lane_capture_bits,256
 nolina_vrs_eco,bench_lmul2_issue_cycles,8
 nolina_vrs_eco,bench_virus_end_ns,3050.22
 nolina_vrs_eco,bench_virus_start_ns,2054.98
-nolina_vrs_eco,cell_area_um2,2380.9
-nolina_vrs_eco,core_area_um2,79771.1
-nolina_vrs_eco,die_area_um2,79771.1
-nolina_vrs_eco,excepted_endpoints,468
-nolina_vrs_eco,exceptions,8
-nolina_vrs_eco,hold_slack_ns,0.009738
+nolina_vrs_eco,cell_area_um2,2286.07
+nolina_vrs_eco,core_area_um2,78377.7
+nolina_vrs_eco,die_area_um2,78377.7
+nolina_vrs_eco,excepted_endpoints,480
+nolina_vrs_eco,exceptions,11
+nolina_vrs_eco,hold_slack_ns,0.0086
 nolina_vrs_eco,max_delays_ns,1.111
 nolina_vrs_eco,period_ns,1.111
-nolina_vrs_eco,power_mw,82.9025
-nolina_vrs_eco,setup_slack_ns,0.006214
-nolina_vrs_eco,synth_cells,12381
-nolina_vrs_eco,timed_endpoints,14328
-nolina_vrs_eco,wire_length_um,264293
+nolina_vrs_eco,power_mw,76.3198
+nolina_vrs_eco,setup_slack_ns,0.010499
+nolina_vrs_eco,synth_cells,11873
+nolina_vrs_eco,timed_endpoints,14599
+nolina_vrs_eco,wire_length_um,259138
