@@ -13,10 +13,10 @@ The lane partition, routed (cell outlines grey, macro obstructions blue, M6 supp
 
 ![Top layout: the four lanes in the long leg, the spine with the mask macros between lanes 1 and 2, the strip along the lanes' north edges and the short leg](doc/images/nolina_vrs.png)
 
-The top after its ECO stage (`make images` on run 64's build, the release 1.2 candidate of 06ee80f): the lanes
+The top after its ECO stage (`make images` on release run 65's build, the same picture as run 64's): the lanes
 as their abstracts, the two mask macros in blue, the 32 um strip outlined, the band of port buffers along the south
 edge, and the top's own cells shaded by the share of each 2 um bin that they cover (fill and taps aside, rows in light
-grey). The IR maps in `doc/images` are from run 64 (`make ir-maps`): the lane before
+grey). The IR maps in `doc/images` are from release run 65 (`make ir-maps`): the lane before
 (`nolina_lane_before_eco_ir_*.png`) and after its ECO (`nolina_lane_ir_*.png`), the top with the lanes' abstracts
 before and after its ECO (`nolina_vrs_before_eco_ir_*.png`, `nolina_vrs_ir_*.png`), and the top with the lanes' grids
 and cells in place (`nolina_vrs_context_ir_*.png`).
@@ -58,37 +58,38 @@ began (`runs/shift_mode_clock_gates.rst`); with the case on the scan flops' SE p
 on `reg_clk` then saw the clk-referenced `scan_en` as a crossing, and their SE checks are now disabled as the
 constant would disable them. The lane's record moved with it (exceptions 2 to 4, timed endpoints 12,056 to 12,154)
 and was recorded from run 64's lane. Release run 65 is a clean `make signoff` of de25de1 with an empty build at 8
-threads (`runs/release_65.rst`).
+threads (`runs/release_65.rst`), 3 h 17 min.
 
 | Level or check | Release 1.2 | Run |
 |---|---|---|
 | nolina_lane | SIGNOFF PASS, 29 checks: setup +23.8 ps SS, hold +8.1 ps FF, 17.465 mW (limit 18.2; release 1.1 18.63) | 65 |
 | nolina_lane_eco | SIGNOFF PASS, 30 checks: IR 0.447% (0.635% before; 4 hot spots cleared by 15 clock cells moved and 8 strap pairs), setup +24.1 ps, hold +9.4 ps, 17.469 mW | 65 |
 | nolina_vrs | SIGNOFF OPEN, 29 checks pass: setup +10.2 ps SS, hold +4.9 ps FF (0.1 ps under the +5 kept in hand), clock slew and port skew pass, 76.319 mW (limit 81.5; release 1.1 82.89); open: ir (tool, 2.18% / 2.29% at the lanes' single terminals) and record (release 1.1's top figures, recorded from this build after the run) | 65 |
-| nolina_vrs_eco | run 64: 2 cells added, 2 resized, 1 clock cell moved, 38 nets rerouted; 76.32 mW, 28 checks pass; its slack failed only on the shift crossing that de25de1 fixes; release run 65 pending | 64 |
-| Flat timing, top with four lanes, after the ECOs | func: SS setup +13.6 ps, hold +16.3 ps; FF hold +8.6 ps; shift: SS setup +473.5 ps, hold +16.3 ps; FF hold +8.6 ps; every register clock pin clocked in both modes (10,923); wakeup clocks 24.1 ps (SS) and 14.6 ps (FF) apart (limit 30) | 64, `make flat-timing` |
-| Flops behind a clock gate | lane 2,177 of 2,187 (99.5%, 98 gates, limit 90%); top 2,120 of 2,141 (99.0%, 102 gates in the layout, 58 in the RTL, limit 80%) | 64, `make clock-gating` |
-| Idle power of the cells, macros aside | lane 0.683 mW against release 1.1's 2.684 mW (25.4%, limit 50%); top 0.892 mW against 2.656 mW (33.6%), 250 idle cycles after reset at TT on the routed databases after the ECOs with sign-off's parasitics | 64, `make idle-power` |
-| Utilization and outline | lane 54.9% routed (limit 53% to 55%), core 97.79 x 84.78 um in a die of 100 x 87 um (8,700 um2, limit 8,700); top box 430.06 x 182.25 um (78,378 um2, limit 78,500), top cells over 11.6% of the free area | 64, `make check-final` |
-| Clocks | lane at SS: insertion 250.9 ps at the latest register (limit 260), skew 41.9 ps (limit 60); FF 158.9 and 38.9 ps. Top: the lanes' clock pins within 4.7 ps (SS) and 5.4 ps (FF), the top's registers 16.5 ps (SS) and 10.3 ps (FF) from the lanes' (limit 30) | 64, `make clock-report` |
-| SLVT share | lane 9.3%, top 15.2% (limit 32%) | 64, `make check-final` |
-| IR in context | whole block 1.026% VDD and 1.354% VSS (limit 2.4%), the top's own cells 1.020% and 1.092% (limit 1.7%) at 6.18 mW of top cells and 65.03 mW of lanes; the command's own top figure 2.18% and 2.29% at the lanes' single terminals (tool) | 64, `make ir-context` |
-| Scan, reset and BIST on the final netlists | lane: 8 chains of 273 and 274, no control output unknown after reset, BIST of its 8 macros with 0 failures; top: 41 chains with the lanes' (8 of its own on `clk` of 257 and 258, one of 78 on `reg_clk`), BIST of all 34 macros through the register port, 0 failures | 64, `make dft` |
-| Hand-off | `make handoff` builds 22 files and its abstract check passes (430.056 x 182.25 um, 0 obstructions in the notch) | 64 |
-| IR check's cases | `make test-ir`: 4 passed, 0 failed (twice and four times the top's power fail on the top's share) | 64 |
+| nolina_vrs_eco | SIGNOFF OPEN, 30 checks pass: setup +10.5 ps SS, hold +8.6 ps FF, 76.320 mW; open: ir (tool) and record (as above). The ECO cleared 1 hot spot (1 clock cell moved, 1 strap pair), added 2 cells and resized 2, and rerouted 38 nets; no setup given away (release 1.1's ECO: +11.9 to +6.2 ps, 842 nets) | 65 |
+| Flat timing, top with four lanes, after the ECOs | func: SS setup +13.6 ps, hold +16.3 ps; FF hold +8.6 ps; shift: SS setup +473.5 ps, hold +16.3 ps; FF hold +8.6 ps; every register clock pin clocked in both modes (10,923); wakeup clocks 24.1 ps (SS) and 14.6 ps (FF) apart (limit 30) | 65, `make flat-timing` |
+| Flops behind a clock gate | lane 2,177 of 2,187 (99.5%, 98 gates, limit 90%); top 2,120 of 2,141 (99.0%, 102 gates in the layout, 58 in the RTL, limit 80%) | 65, `make clock-gating` |
+| Idle power of the cells, macros aside | lane 0.683 mW against release 1.1's 2.684 mW (25.4%, limit 50%); top 0.892 mW against 2.656 mW (33.6%), 250 idle cycles after reset at TT on the routed databases after the ECOs with sign-off's parasitics | 65, `make idle-power` |
+| Utilization and outline | lane 54.9% routed (limit 53% to 55%), core 97.79 x 84.78 um in a die of 100 x 87 um (8,700 um2, limit 8,700); top box 430.06 x 182.25 um (78,378 um2, limit 78,500), top cells over 11.6% of the free area | 65, `make check-final` |
+| Clocks | lane at SS: insertion 250.9 ps at the latest register (limit 260), skew 41.9 ps (limit 60); FF 158.9 and 38.9 ps. Top: the lanes' clock pins within 4.7 ps (SS) and 5.4 ps (FF), the top's registers 16.5 ps (SS) and 10.3 ps (FF) from the lanes' (limit 30) | 65, `make clock-report` |
+| SLVT share | lane 9.3%, top 15.2% (limit 32%) | 65, `make check-final` |
+| IR in context | whole block 1.026% VDD and 1.354% VSS (limit 2.4%), the top's own cells 1.020% and 1.092% (limit 1.7%) at 6.18 mW of top cells and 65.03 mW of lanes; the command's own top figure 2.18% and 2.29% at the lanes' single terminals (tool) | 65, `make ir-context` |
+| Scan, reset and BIST on the final netlists | lane: 8 chains of 273 and 274, no control output unknown after reset, BIST of its 8 macros with 0 failures; top: 41 chains with the lanes' (8 of its own on `clk` of 257 and 258, one of 78 on `reg_clk`), BIST of all 34 macros through the register port, 0 failures | 65, `make dft` |
+| Hand-off | `make handoff` builds 22 files and its abstract check passes (430.056 x 182.25 um, 0 obstructions in the notch) | 64 and 65 |
+| IR check's cases | `make test-ir`: 4 passed, 0 failed (twice and four times the top's power fail on the top's share) | 64 and 65 |
 | Mutants | lane 27 of 30 and 19 of 20 in control, top 29 of 30 and 19 of 20; survivors with their reasons in `runs/bench_mutants.rst` | sign-off |
 
-Power by kind of cell after the ECOs (`make power-breakdown` on the sign-off tables of run 64, release 1.1's run 54
+Power by kind of cell after the ECOs (`make power-breakdown` on the sign-off tables of run 64, whose power equals run 65's, release 1.1's run 54
 in brackets), in mW. Lane: clock tree 1.13 (1.58), of it 0.54 in the 98 gates; flops 2.35 (3.09); other logic 1.94
 (1.96); port and repair buffers 0.86 (0.80); hold buffers 0.38 (0.36); macros 10.81 with the specification's 9.6
 (10.83). Top's own cells: port buffers 2.03 (2.03); clock tree 0.88 (1.64), of it 0.23 in the 102 gates; flops 0.76
 (1.65); repair buffers 0.34 (0.51); other logic 0.47 (0.55); hold buffers 0.12 (0.12); mask macros 1.6 by the
 specification.
 
-Not done yet: release run 65 had signed off the lanes (SIGNOFF PASS, 29 and 30 checks) and the top (OPEN on ir and
-record) and was in the top's ECO stage when this was written. `signoff/pending` lists what stays open: the 'tool:' IR rows, the top's record
-(its figures are recorded from the release run's build after it), the top's hold before its ECO (+4.9 ps) and the
-release run itself.
+Release run 65 passed every step of `make signoff` (`runs/release_65.rst`): both lanes SIGNOFF PASS, both top
+levels OPEN. Not done yet, with its row in `signoff/pending`: the top's sign-off in run 65 was OPEN on its record as
+well as on the 'tool:' IR rows, since `runs/signoff.csv` held release 1.1's top figures; they are now recorded from
+run 65's build, and a clean `make signoff` of a commit that holds them is still to be run. The top's hold before its
+ECO is +4.9 ps, 0.1 ps under the +5 ps kept in hand (after the ECO +8.6 ps).
 
 ## Targets and measured results of release 1.1
 

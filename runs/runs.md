@@ -138,3 +138,5 @@ area without fill and taps.
 | 64 | nolina_lane | release candidate of 06ee80f (clean checkout, empty build, 8 threads): the lane of runs 59 and 61 again; sign-off FAIL on record alone (exceptions 2 to 4, timed endpoints 12,056 to 12,154, from the shift mode's case analysis on the scan flops); recorded with --record from this build | 23.8 | 0 | | 8.1 | | 0 | 2257.5 | shift_mode_clock_gates.rst |
 | 64 | nolina_vrs | the top of run 63 again (global route -10.6 ps SS repaired, hold 7.1 ps FF); sign-off FAIL on slack (shift setup -3.50 ns: scan_en into the register port's gates on reg_clk, seen as a clk to reg_clk crossing) and levels (the lane's record); 76.319 mW; with de25de1's constraints the same database passes slack at +10.2 / +4.9 ps; ECO: 2 cells added, 2 resized, 38 nets rerouted; project checks all pass (flat timing in both modes, idle power 0.892 mW, IR in context, dft, handoff, test-ir) | 10.2 | | | 4.9 | | 0 | 2285.9 | shift_mode_clock_gates.rst |
 | 64 | nolina_lane | a clean run of 9898f75 (the lane's new record), stopped after the lanes passed sign-off (SIGNOFF PASS, 29 and 30 checks) once run 64's top showed the shift crossing | 23.8 | | | 8.1 | | 0 | 2257.5 | |
+| 65 | nolina_lane | release run of de25de1 (clean checkout, empty build, 8 threads, 3 h 17 min): SIGNOFF PASS, 29 checks, and after the ECO 30 checks (setup +24.1, hold +9.4, IR 0.45%) | 23.8 | 0 | | 8.1 | | 0 | 2257.5 | release_65.rst |
+| 65 | nolina_vrs | release run: SIGNOFF OPEN on ir (tool) and record (release 1.1's figures), 29 checks pass, 76.319 mW; ECO (1 hot spot, 2 cells added, 2 resized, 38 nets): OPEN likewise, 30 checks pass, setup +10.5, hold +8.6, 76.320 mW; every project check passes; top figures recorded with --record from this build | 10.2 | | | 4.9 | | 0 | 2285.9 | release_65.rst |
