@@ -32,7 +32,7 @@ It built both levels to GDS with their ECO stages, and no step failed:
    PASS ir in context: PASS
    PASS ir maps: 
 
-Two clean runs came before it in the same session, and what they found is why the release commit is de25de1:
+Two clean runs came just before it, and what they found is why the release commit is de25de1:
 
 - Run 64, a clean ``make signoff`` of 06ee80f, the first commit whose shift mode holds ``scan_en`` on the scan
   flops' SE pins instead of the port (``shift_mode_clock_gates.rst``). Its lanes were those of runs 59 and 61 to the
