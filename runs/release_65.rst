@@ -160,3 +160,7 @@ hold before its ECO is +4.9 ps at FF, 0.1 ps under the +5 ps kept in hand (after
 ``runs/signoff.csv`` holds the lanes' figures from run 64's build (equal to run 65's: every lane figure of run 65
 matched them, which its ``record`` checks passed on) and the top's from run 65's build, recorded with ``--record``
 after the run, each level in a folder of its own.
+
+With the top's figures recorded (e35f7cc), ``signoff run`` of both top levels on run 65's build, each in a folder of
+its own at 7 threads, gave ``SIGNOFF OPEN nolina_vrs (not signed off): 30 passed; open: ir`` and ``SIGNOFF OPEN
+nolina_vrs_eco (not signed off): 31 passed; open: ir``: the 'tool:' IR rows alone, as release 1.1's top was.

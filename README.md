@@ -88,7 +88,8 @@ specification.
 Release run 65 passed every step of `make signoff` (`runs/release_65.rst`): both lanes SIGNOFF PASS, both top
 levels OPEN. Not done yet, with its row in `signoff/pending`: the top's sign-off in run 65 was OPEN on its record as
 well as on the 'tool:' IR rows, since `runs/signoff.csv` held release 1.1's top figures; they are now recorded from
-run 65's build, and a clean `make signoff` of a commit that holds them is still to be run. The top's hold before its
+run 65's build, and with them the sign-off command on run 65's top gives OPEN on the 'tool:' IR rows alone (30 and 31
+checks pass), but a clean `make signoff` of a commit that holds them is still to be run. The top's hold before its
 ECO is +4.9 ps, 0.1 ps under the +5 ps kept in hand (after the ECO +8.6 ps).
 
 ## Targets and measured results of release 1.1
