@@ -127,7 +127,8 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -min 0 $outputs
 }
 
-# register port on reg_clk, 4 ns in both modes, and its scan chain at 40%
+# register port on reg_clk, 4 ns in both modes, and its scan chain at 40%; reg_rst_n is one of its inputs, since the
+# reg_clk side acts on it at the next edge
 set register_ports [get_ports -filter "direction == input" {reg_req reg_we reg_addr* reg_wdata* reg_rst_n}]
 set_input_delay {*}$register_side -max 4000 $register_ports
 set_input_delay {*}$register_side -min 0 $register_ports

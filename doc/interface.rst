@@ -3,8 +3,8 @@ Nolina-VRS interface specification
 
 This document gives what is seen at the ports and registers of ``nolina_vrs`` and of its partition ``nolina_lane``.
 Cycle numbers count rising edges of ``clk``. An input is sampled at the end of the cycle in which it is at the pin.
-Every output of an interface is zero in a cycle in which that interface's valid signal is low, and every output is
-zero while the core is in reset.
+Every output of an interface is zero in a cycle in which that interface's valid signal is low (``opdL_`` at a core
+reset aside, see Resets), and every output is zero while the core is in reset.
 
 Top ports
 ---------
@@ -19,11 +19,13 @@ Top ports
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock, core reset (active low, asynchronous to the clock, synchronized inside)
+     - core clock, core reset (active low, asynchronous to the clock, synchronized inside). Each reset must be low
+       for at least one full period of its clock.
    * - ``reg_clk``, ``reg_rst_n``
      - in
      - 1
-     - register port clock and its reset (active low, synchronized inside)
+     - register port clock and its reset (active low, see Port timing). Each reset must be low for at least one
+       full period of its clock.
    * - ``test_mode``
      - in
      - 1
@@ -52,15 +54,17 @@ Top ports
    * - ``dsp_vs1``, ``dsp_vs1_en``, ``dsp_vs1_pend``
      - in
      - 5, 1, 1
-     - source A: register, used, pending on the producer of tag ``dsp_vs1``
+     - source A: register, used, pending on the producer of tag ``dsp_vs1``; the register and pending bit are
+       ignored while the source is not used
    * - ``dsp_vs2``, ``dsp_vs2_en``, ``dsp_vs2_pend``
      - in
      - 5, 1, 1
-     - source B, likewise
+     - source B, likewise; the register and pending bit are ignored while the source is not used
    * - ``dsp_vm``, ``dsp_v0_pend``
      - in
      - 1, 1
-     - ``dsp_vm`` low: masked by v0 (the RVV encoding); mask pending on the producer of v0 on ``msk_``
+     - ``dsp_vm`` low: masked by v0 (the RVV encoding); mask pending on the producer of v0 on ``msk_``.
+       ``dsp_v0_pend`` is ignored while ``dsp_vm`` is high
    * - ``dsp_rfbusy``
      - out
      - 32
@@ -139,7 +143,8 @@ Port timing
      - 40% of the period
 
 In shift mode every port has 40% of its clock's period. All inputs are driven by BUFx2_ASAP7_75t_L and all outputs
-load 10 fF. ``rst_n`` and ``reg_rst_n`` are asynchronous.
+load 10 fF. ``rst_n`` is asynchronous. ``reg_rst_n`` must fall within the register port's budget on ``reg_clk``,
+because the ``reg_clk`` side acts on it at the next edge. Its rise is synchronized inside.
 
 Dispatch
 --------
@@ -160,8 +165,8 @@ Decode guarantees the following. The testbench asserts each rule.
        flight writes a register that overlaps its destination group.
    * - D2
      - A pending A or B source names the producer's whole group (same base register and LMUL), and that producer
-       writes on ``wbaL_`` or ``wblL_``. A pending mask names a producer of v0 that writes on ``msk_`` and covers
-       every mask word that the consumer reads.
+       writes all its beats of a lane on one of ``wbaL_`` and ``wblL_``. A pending mask names a producer of v0 that
+       writes on ``msk_`` and covers every mask word that the consumer reads.
    * - D3
      - A source is dispatched as pending only if its producer's final beat reaches the pins, in every lane, in the
        cycle of dispatch or later. Once the final beat has reached the pins in any lane, the source is dispatched as
@@ -176,7 +181,7 @@ Decode guarantees the following. The testbench asserts each rule.
 
 ``dsp_rfbusy`` in cycle k+1 is the busy set after edge k+1: it includes the instruction accepted in cycle k. The
 register file returns, for a request in cycle k, the contents it holds in cycle k, and a writer started in cycle k
-writes no earlier than cycle k+1.
+writes no earlier than cycle k+1. A write in cycle k is seen by requests from cycle k+1 on.
 
 The station holds an instruction in the queue (``dsp_ready`` falls once both places are full) while its destination
 is busy, while another entry's slot at the same position waits on the same tag, or while no entry is free. The
@@ -231,8 +236,10 @@ The register port is a four-phase request and acknowledge link on ``reg_clk``. T
 ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds them stable until ``reg_ack`` rises. The station then holds
 ``reg_ack``, ``reg_err`` and ``reg_rdata`` stable until ``reg_req`` falls, and lowers ``reg_ack`` after it. The next
 request may be raised once ``reg_ack`` is low. ``reg_err`` is high with ``reg_ack`` when the access was not performed:
-an address outside the map, or a request that was already high when the core side became active after a core reset.
-``reg_rdata`` is the register's value on a read and zero on a write.
+an address outside the map, or a request that the core side saw high when it became active after a core reset and
+had not performed before it. ``reg_err`` and ``reg_rdata`` are zero while ``reg_ack`` is low. ``reg_rdata`` is the
+register's value on a read and zero on a write or outside the map. A write to a read-only register has no effect and
+no error.
 
 Registers are 32 bits at word addresses (``reg_addr[1:0]`` ignored).
 
@@ -274,7 +281,10 @@ Registers are 32 bits at word addresses (``reg_addr[1:0]`` ignored).
    * - 0x20
      - BIST_INJECT
      - RW
-     - [5:0] macro (lane L macro m is 8L+m, mask macros 32 and 33), [12:6] word, [31] enable; reset 0
+     - [5:0] macro (lane L macro m is 8L+m, mask macros 32 and 33), [12:6] word, [31] enable; reset 0. A macro
+       number above 33, or a word above 63 in a mask macro, injects nothing.
+
+Bits not listed read 0 and ignore writes.
 
 Lane macro m is buffer ``m >> 1`` (0: A from ``wba``, 1: A from ``wbl``, 2: B from ``wba``, 3: B from ``wbl``), half
 ``m & 1`` (0: bits 63:0, 1: bits 127:64).
@@ -282,8 +292,9 @@ Lane macro m is buffer ``m >> 1`` (0: A from ``wba``, 1: A from ``wbl``, 2: B fr
 Writing 1 to BIST_CTRL[0] while BIST is idle requests a run: ``dsp_ready`` falls, the station finishes every
 instruction it holds, and then March C- runs on every macro. BIST_STATUS reads busy from the request until the end, then
 done, which stays set with the fail bits until the next start. A start while busy has no effect. The fail bits are
-cleared at a start. Register accesses during a run are served as usual. A run takes about 800 cycles of ``clk`` after
-the drain. The station holds no operand across a run. While fault injection is enabled, every BIST write to the
+cleared at a start. Register accesses during a run are served as usual. ``dsp_ready`` rises at most 800 cycles of
+``clk`` after the station has drained. During a run the fail bits show the failures found so far. The station holds no
+operand across a run. While fault injection is enabled, every BIST write to the
 selected word of the selected macro has its data bit 0 inverted.
 
 Resets
@@ -296,14 +307,22 @@ Resets
      - Outcome
    * - ``rst_n`` low
      - Every entry, the dispatch queue, the busy set, BIST and the registers of the map are cleared, and every core
-       output goes to zero. The lanes leave reset two cycles after the top. ``dsp_ready`` rises no earlier than 4 cycles after the top leaves reset.
-       The register port's ``reg_clk`` side is unaffected. An acknowledge already given stays high until ``reg_req``
-       falls. A request that is high when the core side becomes active, 4 cycles after reset, is acknowledged with
-       ``reg_err`` high and has no effect. No request is accepted before ``reg_req`` has been seen low after the reset.
+       output goes to zero. The top enters reset at the third ``clk`` edge after ``rst_n`` falls and the lanes two
+       edges later, so ``opdL_`` can be nonzero for two cycles after ``iss_valid`` falls. The lanes leave reset two
+       cycles after the top. ``dsp_ready`` rises no earlier than 4 cycles after the top leaves reset. The register
+       port's ``reg_clk`` side is unaffected. An acknowledge already given stays high until ``reg_req`` falls. An
+       access that the core side performed before the top entered reset is acknowledged with its own answer. A
+       request that the core side sees high when it becomes active, 4 cycles after reset, and has not performed is
+       acknowledged with ``reg_err`` high and has no effect; one that it sees rise later is performed. It sees
+       ``reg_req`` up to one ``reg_clk`` period and two ``clk`` cycles after it rises. No request is accepted before
+       ``reg_req`` has been seen low after the reset.
    * - ``reg_rst_n`` low
-     - The ``reg_clk`` side returns to idle: ``reg_ack``, ``reg_err`` and ``reg_rdata`` go to zero and a request is
-       dropped. The core side sees the request fall and returns to idle. An access already performed stays performed.
-       Dispatch, issue and a running BIST are unaffected. No request is accepted while ``reg_rst_n`` is low.
+     - The ``reg_clk`` side returns to idle at the first ``reg_clk`` edge at which ``reg_rst_n`` is low: from that
+       edge ``reg_ack``, ``reg_err`` and ``reg_rdata`` are zero, and a request is dropped without an acknowledge. The
+       core side sees the request fall and returns to idle. An access already performed stays performed. No request
+       is accepted at an edge at which ``reg_rst_n`` is low, nor at the first two edges at which it is high again.
+       Dispatch, issue and a running BIST are unaffected. ``reg_clk`` may be stopped; the register port then serves
+       no access and the rest of the station works.
 
 Requests that meet
 ------------------
@@ -326,14 +345,17 @@ Requests that meet
    * - Dispatch of a writer of a busy register
      - The instruction waits in the queue until no valid entry's busy source names its destination.
    * - Dispatch of a second waiter on one tag and slot position
-     - The instruction waits in the queue until the earlier slot has seen the final beat in every lane. It is then
-       allocated with that source LATE in every lane that saw the final beat, and read from the register file.
+     - The instruction waits in the queue until the earlier slot has seen the final beat in every lane or its entry
+       is freed. It is then allocated with that source LATE in every lane that saw the final beat, and read from the
+       register file. A masked instruction can be freed before its producer's final mask word; a waiter allocated
+       then enters LATE at the next word.
    * - Two eligible entries
      - The older one is granted, whatever their entry numbers.
    * - A register-port access during BIST
      - Served as usual. A start is ignored.
    * - ``rst_n`` during a register-port request
-     - As in the reset table: completed with ``reg_err`` high if not yet acknowledged, else held until ``reg_req`` falls.
+     - As in the reset table: acknowledged with its own answer if the core side performed it before the reset, else
+       with ``reg_err`` high. An acknowledge already given is held until ``reg_req`` falls.
    * - ``reg_rst_n`` during a core access
      - The access completes or is dropped in the core. No acknowledge is seen on ``reg_clk`` for it.
 

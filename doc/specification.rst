@@ -48,6 +48,10 @@ The head waits in the queue while any of these holds:
 - its mask is pending and a valid entry's mask slot still waits,
 - its destination register (and the next one at LMUL 2) is in the busy set of the valid entries.
 
+From the cycle f in which a final beat is at the pins of the last lane, a LATE source is eligible from cycle f+1, a
+pending source that is not LATE leaves ``dsp_rfbusy`` by cycle f+2, and a head held by a slot waiting on that tag is
+allocated at edge f+3. A head held for a free entry is allocated at the edge after the grant that frees one.
+
 A BIST request lowers ``dsp_ready`` but lets the queue drain into entries, so that the station empties before the run.
 
 A slot waits from allocation until every lane has seen the final beat of its tag. The one-waiter rule per slot
@@ -92,8 +96,9 @@ dispatch (the decode contract in the interface specification). The station watch
 of dispatch on, in three pieces that meet without a gap:
 
 1. While the instruction waits in the queue, the top keeps a sticky flag for each pending source and lane, set by the
-   lanes' final-beat reports (``cov_fina_*``, ``cov_finl_*``) and, for the mask, by the mask bus. The reports of the
-   cycle of dispatch and of every later cycle are counted.
+   lanes' final-beat reports (``cov_fina_*``, ``cov_finl_*``) and, for the mask, by the mask bus. Reports of final
+   beats at the pins in the cycle of dispatch and later are counted (a lane reports a beat in the cycle after it is at
+   its pins).
 2. At allocation the top sends each lane a mode for each slot: READY, CAPTURE, or FINAL_SEEN when the flag or the
    report of that cycle shows that the lane has already seen the final beat.
 3. The lane registers the allocation one cycle later. A CAPTURE slot enters LATE with full coverage if the beat in
@@ -105,6 +110,8 @@ lane, once every lane has seen its final beat. The top records it per entry and 
 lanes' ``cov_late`` reports.
 
 The mask slot follows the same states in the top, with a counter of 64-bit words and ``msk_pos`` as the word number.
+It takes the words at the ``msk_`` pins from the cycle in which its entry is allocated, the cycle before the entry is
+valid.
 
 Pipeline
 --------
@@ -206,13 +213,16 @@ Clocks, resets and modes
      - 10 ns
      - register port front end, asynchronous to ``clk``
 
-Uncertainty is 30 ps for setup and 8 ps for hold on both clocks and in both modes. The modes are ``func`` and
-``shift`` (scan shift, ``scan_en`` high, both clocks at 100 MHz). Scan is full: every flop becomes an SDFH after
-synthesis, chains are stitched by placement, and each lane keeps its own eight chains with its own ports. The top has
-eight chains on ``clk`` and one on ``reg_clk``. ASAP7 scan flops have no asynchronous reset, so every register resets
-synchronously. ``rst_n`` and ``reg_rst_n`` enter through two-flop synchronizers in the top, and the synchronized core
-reset is registered once more on its way to each lane and again at the lane's input, so the lanes leave reset two
-cycles after the top.
+The register port is specified with ``clk`` at 1.111 ns and ``reg_clk`` at 10 ns or slower. Uncertainty is 30 ps for
+setup and 8 ps for hold on both clocks and in both modes. The modes are ``func`` and ``shift`` (scan shift,
+``scan_en`` high, both clocks at 100 MHz). Scan is full: every flop becomes an SDFH after synthesis, chains are
+stitched by placement, and each lane keeps its own eight chains with its own ports. The top has eight chains on
+``clk`` and one on ``reg_clk``. ASAP7 scan flops have no asynchronous reset, so every register resets synchronously.
+``rst_n`` and ``reg_rst_n`` enter through two-flop synchronizers in the top, and the synchronized core reset is
+registered once more on its way to each lane and again at the lane's input, so the lanes leave reset two cycles after
+the top. The register port's ``reg_clk`` side also takes ``reg_rst_n`` straight from the pin, and from a register one
+edge later, so that it is in reset from the first edge at which the pin is low until the synchronizer releases it.
+``reg_rst_n`` is therefore timed as a register port input.
 
 After the core reset ends, the top waits 4 cycles before it raises ``dsp_ready`` or serves the register port and
 BIST. By then every lane is out of reset and a full final-beat window has passed. Clock gates are ICG cells behind the
@@ -230,13 +240,13 @@ and 3,923 with it on the scan flops (3,841 in ``func``). A free SE lets the gate
 Clock gating
 ~~~~~~~~~~~~
 
-Registers that hold their value through most cycles are clocked through clock gates. A gate is an ICG cell behind
-the ``nolina_clock_gate`` wrapper. It passes the clock edge that ends a cycle in which its enable is high. Its test
-enable is ``scan_en``, so every gate is open during scan shift, and in scan capture it follows its enable like the
-functional clock. Every enable contains the reset of the gate's domain, so the gates are open in reset and the gated
-registers take their reset values at the same edges as before. An enable is formed from registers or from input pins
-early in the cycle, never from the tag compares or the select, since a gate must see its enable before its own clock
-edge, which arrives ahead of its registers' edges.
+Registers that hold their value through most cycles are clocked through clock gates. A gate is an ICG cell behind the
+``nolina_clock_gate`` wrapper. It passes the clock edge that ends a cycle in which its enable is high. Its test enable
+is ``scan_en``, so every gate is open during scan shift, and in scan capture it follows its enable like the functional
+clock. Every enable contains the reset of the gate's domain where its registers have one, so the gates are open in
+reset and the gated registers take their reset values at the same edges as before. An enable is formed from registers
+or from input pins early in the cycle, never from the tag compares or the select, since a gate must see its enable
+before its own clock edge, which arrives ahead of its registers' edges.
 
 A gated register either loads at exactly the edges at which the free-running design would change its value, or it
 holds a value that no reader uses until it is loaded again. The second kind is stated in the tables as the condition
@@ -382,17 +392,18 @@ activity that the match gates use. Each of these is read in every cycle or forms
    * - register port answer on ``clk``
      - 33
      - 1
-     - an access
+     - an access, or the error answer when the core side becomes active; no reset, so that a core reset leaves an
+       answer on its way to ``reg_clk`` alone
      - ``answer``
 
-The top keeps 21 flops on the free clocks: the two-flop synchronizers of both resets and of the request and answer
-(8), the reset sequencing (``lane_rst_n``, ``settle_count``, ``core_active``), the places' valid bits and
-``dsp_ready``, which take the accept from the ``dsp_valid`` pin late in the cycle, the mask beat's valid and final bits,
-which the final-beat flags read in every cycle, the register port's ``armed``, ``answer`` and ``request``, and the mask
-macro's read select. The top has 58 gates for 2,120 of its 2,141 flops (99.0%); the flow splits the payload's and five
-other gates for the clock slew (see Clock tree), so the layout holds 102. The lane has 98 gates for 2,177 of
-its 2,187 flops (99.5%). The lane's BIST enable also holds ``bist_clear`` and its copy a cycle later, because the top
-raises ``bist_clear`` when it accepts a start, while ``bist_en`` is still low.
+The top keeps 22 flops on the free clocks: the two-flop synchronizers of both resets and of the request and answer
+(8), the reset sequencing (``lane_rst_n``, ``settle_count``, ``core_active``, ``reg_reset_taken``), the places' valid
+bits and ``dsp_ready``, which take the accept from the ``dsp_valid`` pin late in the cycle, the mask beat's valid and
+final bits, which the final-beat flags read in every cycle, the register port's ``armed``, ``answer`` and ``request``,
+and the mask macro's read select. The top has 58 gates for 2,120 of its 2,142 flops (99.0%); the flow splits the
+payload's and five other gates for the clock slew (see Clock tree), so the layout holds 102. The lane has 98 gates for
+2,177 of its 2,187 flops (99.5%). The lane's BIST enable also holds ``bist_clear`` and its copy a cycle later, because
+the top raises ``bist_clear`` when it accepts a start, while ``bist_en`` is still low.
 
 The macros' clock pins are not gated. Their power is taken as the stated figure per macro, and gating them would move
 their clocks off the level above the register leaves that their hold window needs.

@@ -39,7 +39,7 @@ module nolina_regport (
     // a new request waits for the core's answer to fall, so that one cut short
     // by reg_rst_n is never answered with the previous request's data
     wire accept = reg_req & ~request & ~answer_seen;
-    wire respond = request & answer_seen & ~reg_ack;
+    wire respond = request & reg_req & answer_seen & ~reg_ack;
     wire release_ack = ~request & ~answer_seen;
 
     always @(posedge reg_clk) begin
@@ -117,44 +117,42 @@ module nolina_regport (
         .q   (request_seen)
     );
 
-    assign acc_valid = armed & ~answer & request_seen;
+    assign acc_valid = armed & core_rst_n & ~answer & request_seen;
     assign acc_we = acc_valid & held_write;
     assign acc_addr = {8{acc_valid}} & held_address;
     assign acc_wdata = {32{acc_valid}} & held_data;
 
-    // a request already high when the core becomes active may have run before
-    // the reset, so it is answered with an error and the answer resets to one
+    // the answer stays up across a core reset while the request does, so that the reply registers never change
+    // while the reg_clk side may sample them; a request that the core sees without an answer when it becomes
+    // active came too close to the reset to be served, so it is answered with an error
+    wire arm_error = core_active & ~armed & request_seen & ~answer;
+
     always @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (!core_rst_n)
             armed <= 1'b0;
-            answer <= 1'b0;
-        end else if (core_active && !armed) begin
+        else if (core_active)
             armed <= 1'b1;
-            answer <= request_seen;
-        end else if (acc_valid) begin
-            answer <= 1'b1;
-        end else if (!request_seen) begin
+    end
+
+    always @(posedge clk) begin
+        if (!request_seen)
             answer <= 1'b0;
-        end
+        else if (acc_valid | arm_error)
+            answer <= 1'b1;
     end
 
     wire answer_clk;
 
     nolina_clock_gate u_answer_gate (
         .clk         (clk),
-        .enable      (acc_valid | !core_rst_n),
+        .enable      (acc_valid | arm_error),
         .test_enable (scan_en),
         .gated_clk   (answer_clk)
     );
 
     always @(posedge answer_clk) begin
-        if (!core_rst_n) begin
-            answer_error <= 1'b1;
-            answer_data <= 32'd0;
-        end else begin
-            answer_error <= acc_err;
-            answer_data <= acc_we ? 32'd0 : acc_rdata;
-        end
+        answer_error <= acc_err | arm_error;
+        answer_data <= (acc_we | arm_error) ? 32'd0 : acc_rdata;
     end
 
 endmodule

@@ -10,6 +10,8 @@ module nolina_reset (
 );
 
     reg [1:0] settle_count;
+    reg       reg_reset_taken;
+    wire      reg_synced_rst_n;
 
     // reset synchronizers
     nolina_sync u_core_sync (
@@ -21,8 +23,15 @@ module nolina_reset (
     nolina_sync u_reg_sync (
         .clk (reg_clk),
         .d   (reg_rst_n),
-        .q   (reg_side_rst_n)
+        .q   (reg_synced_rst_n)
     );
+
+    // the register side enters reset at the first reg_clk edge at which reg_rst_n is low and leaves it through the
+    // synchronizer; the flop covers the edge after a one-cycle pulse, which the synchronizer has not yet seen
+    always @(posedge reg_clk)
+        reg_reset_taken <= !reg_rst_n;
+
+    assign reg_side_rst_n = reg_rst_n & !reg_reset_taken & reg_synced_rst_n;
 
     // registered on the way to the lanes
     always @(posedge clk) begin

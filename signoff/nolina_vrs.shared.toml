@@ -42,8 +42,8 @@ reason = "held stable while the synchronized request or acknowledge is high"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-reason = "asynchronous reset inputs, each through a two-flop synchronizer"
+from = ["rst_n"]
+reason = "asynchronous core reset, through a two-flop synchronizer; reg_rst_n is timed on reg_clk as a register port input"
 
 [[allow]]
 what = "constant_output"

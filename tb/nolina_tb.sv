@@ -1858,6 +1858,82 @@ module nolina_tb;
   endtask
 
   // register map, errors and the register port around a core reset
+  // an access raised at the first reg_clk edge after a one-cycle reg_rst_n pulse, by a requester that samples
+  // reg_ack on reg_clk; the pulse drops an earlier access after delay cycles
+  task automatic reg_reset_then_access(int delay, bit read);
+    logic [31:0] held;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit err;
+    bit acked;
+    held = 32'h5ca7_0000 | 32'(delay);
+    reg_write(REG_SCRATCH, held);
+    @(posedge reg_clk);
+    #0.5;
+    reg_we = !read;
+    reg_addr = read ? REG_ID : REG_SCRATCH;
+    reg_wdata = 32'hdead_0000 | 32'(delay);
+    reg_req = 1'b1;
+    repeat (delay) @(posedge reg_clk);
+    register_reset(1);
+    @(negedge reg_clk);
+    for (int n = 0; n < 400 && reg_ack !== 1'b0; n++)
+      @(negedge reg_clk);
+    if (reg_ack !== 1'b0)
+      finish_fail("reg_ack still high after a reg_rst_n pulse");
+    @(posedge reg_clk);
+    #0.5;
+    reg_we = !read;
+    reg_addr = REG_SCRATCH;
+    reg_wdata = 32'h600d_0000 | 32'(delay);
+    reg_req = 1'b1;
+    acked = 1'b0;
+    for (int n = 0; n < 400 && !acked; n++) begin
+      @(negedge reg_clk);
+      acked = reg_ack === 1'b1;
+    end
+    if (!acked)
+      finish_fail("no acknowledge for the access after a reg_rst_n pulse");
+    rdata = reg_rdata;
+    err = reg_err;
+    @(posedge reg_clk);
+    #0.5;
+    reg_req = 1'b0;
+    reg_release();
+    if (err)
+      fail($sformatf("access after a reg_rst_n pulse %0d cycles into the previous one answered with reg_err", delay));
+    if (read && rdata !== held)
+      fail($sformatf("read of SCRATCH after a reg_rst_n pulse %0d cycles into a dropped read returned %h, holds %h",
+                     delay, rdata, held));
+    reg_read(REG_SCRATCH, value);
+    if (!read && value !== (32'h600d_0000 | 32'(delay)))
+      fail($sformatf("write of SCRATCH after a reg_rst_n pulse %0d cycles into a dropped write lost, SCRATCH %h",
+                     delay, value));
+  endtask
+
+  // a write raised at the first reg_clk edge after reg_rst_n falls and held until it rises is not performed
+  task automatic reg_request_in_reset(int cycles);
+    logic [31:0] value;
+    value = 32'h1111_0000 | 32'(cycles);
+    reg_write(REG_SCRATCH, value);
+    fork
+      register_reset(cycles);
+      begin
+        @(negedge reg_rst_n);
+        @(posedge reg_clk);
+        #0.5;
+        reg_we = 1'b1;
+        reg_addr = REG_SCRATCH;
+        reg_wdata = 32'hbad0_0000 | 32'(cycles);
+        reg_req = 1'b1;
+        @(posedge reg_rst_n);
+        reg_req = 1'b0;
+      end
+    join
+    repeat (8) @(posedge reg_clk);
+    reg_check(REG_SCRATCH, value, '1);
+  endtask
+
   task automatic test_regport();
     logic [31:0] value;
     logic [31:0] rdata;
@@ -1932,6 +2008,14 @@ module nolina_tb;
     if (value === 32'hbad0_bad0)
       fail("request raised during a core reset was performed");
     reg_check(REG_ID, ID_VALUE, '1);
+
+    // the register port's own reset alone, then an access at once
+    for (int delay = 0; delay < 9; delay++) begin
+      reg_reset_then_access(delay, 1'b0);
+      reg_reset_then_access(delay, 1'b1);
+    end
+    for (int cycles = 1; cycles < 4; cycles++)
+      reg_request_in_reset(cycles);
 
     gen_on = 1'b1;
     reg_traffic_on = 1'b1;
