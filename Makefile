@@ -212,3 +212,4 @@ include flow/eco.mk
 include flow/layer_rc.mk
 include flow/handoff.mk
 include flow/power.mk
+include flow/regport.mk
