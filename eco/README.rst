@@ -26,6 +26,10 @@ routed net has no parasitics, which means that the extraction is older than the 
 - adds an M5 supply strap pair over each hot spot where the macro keepouts leave room, halfway between the VDD
   straps on either side, from the M6 pair below the hot spot to the pair above, with via stacks down to the M2
   rails and up to both M6 straps,
+- takes the markers of every rule that the sign-off run's ``drc`` failed (its ``report.json`` and
+  ``drc/violations.txt``), reroutes the nets with shapes within 0.1 um of each, and puts a keep-out 30 nm around a
+  marker on a cut layer for the time of routing, so that the router takes another access point; the router's own
+  rules lack some of the deck's, such as the corner spacing of two V1 cuts with 5 nm M2 end-caps,
 - reroutes every net whose pins changed or moved, that passes within a micron of a changed cell or that crosses a
   new strap, in a session of its own (``flow/eco_route.tcl``), which make starts again, up to four times, when the
   router stops on a pin that lost its access; it fails on any router marker,

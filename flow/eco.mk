@@ -1,5 +1,6 @@
-# ECO on the routed database, from the parasitics and drop maps of its sign-off run, which make does not build,
-# so the stage names its files as inputs rather than the route target
+# ECO on the routed database, from the parasitics, drop maps and deck markers of its sign-off run, which make does
+# not build, so the stage names its files as inputs rather than the route target; the run's report, which names the
+# failing rules, changes with every run and is read without being an input
 
 ECO_OUT = $(OUT)/eco
 # the top repairs hold only below the 5 ps that each level keeps in hand at sign-off, plus 1 ps for the flow's
@@ -8,7 +9,8 @@ ECO_MARGIN_PS_nolina_vrs := 6
 ECO_MARGIN_PS = $(ECO_MARGIN_PS_$(LEVEL))
 ECO_SIGNOFF ?= $(SIGNOFF_DIR)/$(LEVEL)
 ECO_INPUTS = $(OUT)/final.odb $(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/FF.spef \
-  $(ECO_SIGNOFF)/ir/VDD.voltage.csv $(ECO_SIGNOFF)/ir/VSS.voltage.csv signoff/$(LEVEL).limits.toml
+  $(ECO_SIGNOFF)/ir/VDD.voltage.csv $(ECO_SIGNOFF)/ir/VSS.voltage.csv $(ECO_SIGNOFF)/drc/violations.txt \
+  signoff/$(LEVEL).limits.toml
 
 .PHONY: eco eco-views eco-gds eco-layout test-hot-spots
 

@@ -461,7 +461,72 @@ if {![llength $hot_points]} {
   }
 }
 
-# nets to reroute: those whose pins changed or moved, and those with wires near a new strap
+# markers of the rules that the sign-off run judged failing, from its report and the deck's marker list
+proc deck_markers {signoff_out} {
+  set report_file [file join $signoff_out report.json]
+  set marker_file [file join $signoff_out drc violations.txt]
+  if {![file exists $report_file]} {
+    error "no sign-off report $report_file"
+  }
+  set channel [open $report_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {"drc": \{\s*"status": "(\w+)"} $text -> drc_status]} {
+    error "$report_file has no drc check"
+  }
+  set rules [regexp -all -inline {"name": "rule/([^"]+)",\s*"status": "fail"} $text]
+  set rules [lmap {match rule} $rules {set rule}]
+  if {$drc_status eq "fail" && ![llength $rules]} {
+    error "$report_file fails drc on no rule that the ECO can read"
+  }
+  if {![llength $rules]} {
+    return {}
+  }
+  set channel [open $marker_file]
+  set markers {}
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 5 && [lindex $line 0] in $rules} {
+      lappend markers $line
+    }
+  }
+  close $channel
+  foreach rule $rules {
+    if {[lsearch -exact -index 0 $markers $rule] < 0} {
+      error "no marker of $rule in $marker_file"
+    }
+  }
+  return $markers
+}
+
+# markers of the sign-off deck in rules that the router does not know (a corner spacing of V1 cuts beside a rail's
+# cut row, release run 66): the nets with shapes at a marker are routed again, with a keep-out on the marker's cut
+# layer so that the router takes another access point; eco_route.tcl removes the keep-outs after routing
+set keepouts {}
+set markers [deck_markers $signoff_out]
+foreach marker $markers {
+  lassign $marker rule x_min y_min x_max y_max
+  set box [list [expr {round(($x_min - 0.1) * $dbu)}] [expr {round(($x_max + 0.1) * $dbu)}] \
+    [expr {round(($y_min - 0.1) * $dbu)}] [expr {round(($y_max + 0.1) * $dbu)}] 0]
+  lappend regions $box
+  set layer [[$block getTech] findLayer [lindex [split $rule .] 0]]
+  if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+    set margin [expr {round(0.03 * $dbu)}]
+    lappend keepouts [list [$layer getName] [expr {round($x_min * $dbu) - $margin}] \
+      [expr {round($y_min * $dbu) - $margin}] [expr {round($x_max * $dbu) + $margin}] \
+      [expr {round($y_max * $dbu) + $margin}]]
+  }
+  puts $report [format "deck marker %s at %.3f %.3f" $rule $x_min $y_min]
+}
+puts $report "deck markers [llength $markers], cut keep-outs [llength $keepouts]"
+foreach keepout $keepouts {
+  lassign $keepout layer_name x1 y1 x2 y2
+  odb::dbObstruction_create $block [[$block getTech] findLayer $layer_name] $x1 $y1 $x2 $y2
+}
+set channel [open $eco_out/keepouts.txt w]
+puts -nonewline $channel [join $keepouts \n]
+close $channel
+
+# nets to reroute: those whose pins changed or moved, those with wires near a new strap and those at a marker
 unroute_changed $pins_before $regions $report
 
 global_route -end_incremental -congestion_report_file $eco_out/congestion.rpt

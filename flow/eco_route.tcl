@@ -33,6 +33,30 @@ unset route_log
 
 check_route $eco_out
 
+# the keep-outs that steered the router away from the deck's markers
+set keepouts {}
+if {[file exists $eco_out/keepouts.txt]} {
+  set channel [open $eco_out/keepouts.txt]
+  set keepouts [split [string trim [read $channel]] \n]
+  close $channel
+}
+set removed 0
+foreach keepout $keepouts {
+  lassign $keepout layer_name x1 y1 x2 y2
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer_name && [$box xMin] == $x1 && [$box yMin] == $y1
+        && [$box xMax] == $x2 && [$box yMax] == $y2} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+      break
+    }
+  }
+}
+if {$removed != [llength $keepouts]} {
+  error "$removed of [llength $keepouts] keep-outs found after routing"
+}
+
 fill_rows
 
 write_db $eco_out/final.odb
