@@ -183,7 +183,7 @@ each instance in their place. Both macro views are typical only (0.7 V, 25 C) an
      - the same
 
 Every power and IR figure rests on these macro figures and is an estimate. The macros' share of the block's
-76.32 mW is 40.0 mW by the specification.
+76.51 mW is 40.0 mW by the specification.
 
 .. list-table::
    :header-rows: 1
@@ -192,18 +192,18 @@ Every power and IR figure rests on these macro figures and is an estimate. The m
      - Value
      - Run
    * - power in the virus window
-     - lane 17.47 mW (macros 10.81 mW with their leakage and pin switching), block 76.32 mW (release 1.1: 18.63
+     - lane 17.47 mW (macros 10.81 mW with their leakage and pin switching), block 76.51 mW (release 1.1: 18.63
        and 82.89 mW)
-     - lane and top sign-off after the ECOs, run 64
+     - lane sign-off after its ECO, run 66; top sign-off after its ECO, run 67
    * - lane drop, alone
      - 0.63% (4.44 mV) before its ECO, 0.45% (3.13 mV) after it
-     - lane sign-off before and after its ECO, run 64
+     - lane sign-off before and after its ECO, run 66
    * - top drop, sign-off
-     - 2.18% on VDD and 2.29% on VSS at the lanes' single terminals (the sign-off command's model)
-     - top sign-off after its ECO, run 64
+     - 2.19% on VDD and 2.29% on VSS at the lanes' single terminals (the sign-off command's model)
+     - top sign-off after its ECO, run 67
    * - whole block, lanes' grids in place
-     - 1.03% on VDD and 1.35% on VSS, and 1.02% and 1.09% in the top's own cells
-     - ``make ir-context``, run 64
+     - 1.03% on VDD and 1.36% on VSS, and 0.89% and 1.10% in the top's own cells
+     - ``make ir-context``, run 67
 
 The sign-off command feeds each hardened lane's whole current at one terminal in the lane's middle, so its top figure
 is that node's spreading drop. ``make ir-context`` puts the lanes' grids and cells in place and stands in for it.
@@ -214,10 +214,9 @@ Clocks and resets
 ``clk`` enters on the strip's north edge above the spine and feeds a trunk to the four lanes' clock pins, balanced so
 that the top's own registers are clocked where the lanes' registers are. ``reg_clk`` is asynchronous to ``clk`` and
 reaches only the register port's front end. The insertion delays below are from ``make clock-report`` on the routed
-levels of run 64 (release 1.2's candidate of 06ee80f, whose layout release run 65 builds again), and from the
-lane's views, at the mean register unless stated. Since release 1.2 nearly every register is clocked through a clock
-gate, which counts in its insertion. The top's registers sit 16.5 ps after the middle of the lanes' earliest and
-latest register at SS and 10.3 ps after it at FF.
+levels of release run 66, and from the lane's views, at the mean register unless stated. Since release 1.2 nearly
+every register is clocked through a clock gate, which counts in its insertion. The top's registers sit 11.1 ps after
+the middle of the lanes' earliest and latest register at SS and 13.2 ps after it at FF.
 
 .. list-table::
    :header-rows: 1
@@ -226,19 +225,21 @@ latest register at SS and 10.3 ps after it at FF.
      - SS
      - FF
    * - the lanes' clock pins, through the top's trunk
-     - 192.8 to 197.4 ps (4.7 ps apart)
-     - 122.6 to 128.0 ps (5.4 ps apart)
+     - 209.2 to 210.9 ps (1.6 ps apart)
+     - 127.1 to 135.1 ps (8.1 ps apart)
    * - the lanes' registers, from a lane's clock pin (lane timing model, earliest to latest)
      - 177.8 to 230.9 ps
      - 103.7 to 147.5 ps
    * - the top's own registers, from the top's port
-     - 415.9 ps (latest 448.2, skew 60.5)
-     - 261.2 ps (latest 303.1, skew 61.7)
+     - 425.4 ps (latest 485.6, skew 82.7)
+     - 269.5 ps (latest 326.4, skew 79.7)
    * - the lane's registers, lane alone with ``BUFx2_ASAP7_75t_L`` on ``clk``
      - 232.1 ps (latest 250.9, skew 41.9)
      - 138.0 ps (latest 158.9, skew 38.9)
 
-Both resets are asynchronous at the pins and synchronized inside. After ``rst_n`` rises, ``dsp_ready`` stays low for
+``rst_n`` is asynchronous at the pin and synchronized inside. ``reg_rst_n`` is timed as a register port input on
+``reg_clk``, since the register port's ``reg_clk`` side acts on it at the next edge, and its rise is synchronized
+inside. After ``rst_n`` rises, ``dsp_ready`` stays low for
 at least 4 cycles.
 
 Port budgets

@@ -140,3 +140,6 @@ area without fill and taps.
 | 64 | nolina_lane | a clean run of 9898f75 (the lane's new record), stopped after the lanes passed sign-off (SIGNOFF PASS, 29 and 30 checks) once run 64's top showed the shift crossing | 23.8 | | | 8.1 | | 0 | 2257.5 | |
 | 65 | nolina_lane | release run of de25de1 (clean checkout, empty build, 8 threads, 3 h 17 min): SIGNOFF PASS, 29 checks, and after the ECO 30 checks (setup +24.1, hold +9.4, IR 0.45%) | 23.8 | 0 | | 8.1 | | 0 | 2257.5 | release_65.rst |
 | 65 | nolina_vrs | release run: SIGNOFF OPEN on ir (tool) and record (release 1.1's figures), 29 checks pass, 76.319 mW; ECO (1 hot spot, 2 cells added, 2 resized, 38 nets): OPEN likewise, 30 checks pass, setup +10.5, hold +8.6, 76.320 mW; every project check passes; top figures recorded with --record from this build | 10.2 | | | 4.9 | | 0 | 2285.9 | release_65.rst |
+| 66 | nolina_lane | release run of d3afdb6 (register port repair; clean checkout, empty build, 8 threads, 3 h 34 min): the lane of run 65 to the figure; SIGNOFF PASS, 29 checks, and after the ECO 30 (setup +24.1, hold +9.4, IR 0.45%) | 23.8 | 0 | | 8.1 | | 0 | 2257.5 | release_66.rst |
+| 66 | nolina_vrs | the top laid out again from the repaired register port (synthesis 12,726 cells against 11,873); sign-off FAIL on drc (one V1.S.2 marker at a pin access beside a rail's V1 row) and record, open ir (tool); 76.505 mW; ECO (1 hot spot, 5 cells, 35 nets): FAIL likewise, setup +6.0, hold +4.0; top floorplan band FAIL (5 port buffers 2.07 to 2.22 um from their pin); figures recorded with --record from this build | 16.7 | | | 4.6 | 0 | 1 | 2368.3 | release_66.rst |
+| 67 | nolina_vrs | the ECO stage of 3cdbefb on run 66's top (deck markers rerouted with a cut keep-out, 43 nets): sign-off OPEN on ir (tool) alone, 30 checks pass, drc clean, setup +16.4, hold +4.0; flat timing, IR in context, dft, clock gating, idle power, handoff pass | 16.4 | | | 4.0 | | 0 | 2368.7 | release_66.rst |
