@@ -148,4 +148,8 @@ no longer fails the top's share (1.591% VDD and 1.453% VSS in the top's cells ag
 drop 0.886% and 1.095% in run 67 against 1.020% and 1.092% in run 65; the four-times case still fails. The case stays
 as it is, and its row is back in ``signoff/pending``.
 
+With the records and pending rows committed (c8e67d3), ``signoff run`` of both top levels on this build, each in a
+folder of its own at 7 threads, gave ``SIGNOFF OPEN nolina_vrs (not signed off): 29 passed; open: ir, drc`` and
+``SIGNOFF OPEN nolina_vrs_eco (not signed off): 31 passed; open: ir``, with ``record`` passing at both.
+
 Not run: a clean ``make signoff`` of a commit that holds both the ECO stage's marker step and the top's records.

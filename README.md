@@ -65,8 +65,8 @@ project checks that read it, again on run 66's build.
 |---|---|---|
 | nolina_lane | SIGNOFF PASS, 29 checks: setup +23.8 ps SS, hold +8.1 ps FF, 17.465 mW (limit 18.2; release 1.1 18.63) | 66 |
 | nolina_lane_eco | SIGNOFF PASS, 30 checks: IR 0.447% (0.635% before; 15 clock cells moved and 8 strap pairs), setup +24.1 ps, hold +9.4 ps, 17.469 mW | 66 |
-| nolina_vrs | SIGNOFF FAIL, 28 checks pass: setup +16.7 ps SS, hold +4.6 ps FF (under the +5 kept in hand), 76.505 mW (limit 81.5; release 1.1 82.89); failed: drc (one V1.S.2 marker, listed in `signoff/pending`) and record (figures since recorded from this build); open: ir (tool, 2.19% / 2.29% at the lanes' single terminals). Its `--record` run on this build, with the drc row in place, gave OPEN on ir and drc (28 pass) | 66 |
-| nolina_vrs_eco | SIGNOFF OPEN, 30 checks pass, ir (tool) alone open: setup +16.4 ps SS, hold +4.0 ps FF (under the +5 kept in hand), drc clean, 76.505 mW. The ECO cleared 1 hot spot (1 clock cell moved, 1 strap pair), added 5 cells and rerouted 43 nets, 8 of them at the deck's marker | 67 |
+| nolina_vrs | SIGNOFF FAIL, 28 checks pass: setup +16.7 ps SS, hold +4.6 ps FF (under the +5 kept in hand), 76.505 mW (limit 81.5; release 1.1 82.89); failed: drc (one V1.S.2 marker, listed in `signoff/pending`) and record (figures since recorded from this build); open: ir (tool, 2.19% / 2.29% at the lanes' single terminals). With the records and the drc row committed (c8e67d3), the sign-off command on this build gives OPEN on ir and drc alone (29 pass) | 66 |
+| nolina_vrs_eco | SIGNOFF OPEN, 31 checks pass with the records of c8e67d3 (30 in the recording run), ir (tool) alone open: setup +16.4 ps SS, hold +4.0 ps FF (under the +5 kept in hand), drc clean, 76.505 mW. The ECO cleared 1 hot spot (1 clock cell moved, 1 strap pair), added 5 cells and rerouted 43 nets, 8 of them at the deck's marker | 67 |
 | Flat timing, top with four lanes, after the ECOs | func: SS setup +18.3 ps, hold +19.2 ps; FF hold +6.2 ps; shift: SS setup +349.4 ps, hold +19.2 ps; FF hold +6.2 ps; every register clock pin clocked in both modes (10,924); wakeup clocks 17.0 ps (SS) and 12.1 ps (FF) apart (limit 30) | 67, `make flat-timing` |
 | Flops behind a clock gate | lane 2,177 of 2,187 (99.5%, 98 gates, limit 90%); top 2,120 of 2,142 (99.0%, 106 gates in the layout, 58 in the RTL, limit 80%) | 66 and 67, `make clock-gating` |
 | Idle power of the cells, macros aside | lane 0.683 mW against release 1.1's 2.684 mW (25.4%, limit 50%); top 1.002 mW against 2.656 mW (37.7%), 250 idle cycles after reset at TT on the routed databases after the ECOs with sign-off's parasitics | 66 and 67, `make idle-power` |
