@@ -354,8 +354,9 @@ Requests that meet
    * - A register-port access during BIST
      - Served as usual. A start is ignored.
    * - ``rst_n`` during a register-port request
-     - As in the reset table: acknowledged with its own answer if the core side performed it before the reset, else
-       with ``reg_err`` high. An acknowledge already given is held until ``reg_req`` falls.
+     - As in the reset table: acknowledged with its own answer if the core side performed it before the reset or saw
+       it rise after it became active, else with ``reg_err`` high. An acknowledge already given is held until
+       ``reg_req`` falls.
    * - ``reg_rst_n`` during a core access
      - The access completes or is dropped in the core. No acknowledge is seen on ``reg_clk`` for it.
 

@@ -50,7 +50,9 @@ The head waits in the queue while any of these holds:
 
 From the cycle f in which a final beat is at the pins of the last lane, a LATE source is eligible from cycle f+1, a
 pending source that is not LATE leaves ``dsp_rfbusy`` by cycle f+2, and a head held by a slot waiting on that tag is
-allocated at edge f+3. A head held for a free entry is allocated at the edge after the grant that frees one.
+allocated at edge f+3. Behind an A or B slot on the same tag it is allocated no earlier than three edges after that
+slot's entry was allocated, even when every lane saw the final beat before. A head held for a free entry, or by a slot
+whose entry is freed, is allocated at the edge after the grant that frees it.
 
 A BIST request lowers ``dsp_ready`` but lets the queue drain into entries, so that the station empties before the run.
 

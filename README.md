@@ -52,14 +52,9 @@ enables and the free registers are in the specification's section on clock gatin
 macros at 54%: the lane is 100 x 87 um (the locked die area of 8,700 um2 binds; 54% would need 88.1 um), the strip
 31.5 um, and the L's box 430.06 x 182.25 um (78,378 um2).
 
-The register port was repaired after the freeze (commit d3afdb6): its `reg_clk` side is in reset from the first
-`reg_clk` edge at which `reg_rst_n` is low, it never acknowledges a request that `reg_req` has dropped, and the core
-side keeps its answer across a core reset while the request is up, so that the reply registers never change while
-the `reg_clk` side can sample them (interface specification, Resets). The top was laid out again from that RTL, not
-changed by ECO. Release run 66 is a clean `make signoff` of d3afdb6 with an empty build at 8 threads (3 h 34 min,
-`runs/release_66.rst`). Its top and the top's ECO failed `drc` on one marker of a rule that the router does not hold,
-and the ECO stage now reroutes the nets at such markers (3cdbefb); run 67 is that ECO stage, its sign-off and the
-project checks that read it, again on run 66's build.
+The layout of release 1.2 was built from commit d3afdb6 by release run 66, a clean `make signoff` with an empty
+build at 8 threads (3 h 34 min, `runs/release_66.rst`). Run 67 is the top's ECO stage of commit 3cdbefb, its
+sign-off and the project checks that read it, on run 66's build.
 
 | Level or check | Release 1.2 | Run |
 |---|---|---|
